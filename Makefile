@@ -51,15 +51,26 @@ early: place
 # ------------------------------------------------------------------------------
 
 # The command and the project's own scripts both run; either failing fails.
+# The three parts read only the final database and run side by side (the
+# main run with THREADS threads, the shift-workload power and IR run with
+# two); the second and third write their output to build/signoff_logs and
+# it is printed once all three have ended.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
+SIGNOFF_LOGS  := build/signoff_logs
 
 signoff: gds
-	@status=0; \
+	@mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(SIGNOFF) run signoff/dfp_shift.toml -j 2 --only power,ir --out build/signoff/dfp_shift \
+	    > $(SIGNOFF_LOGS)/dfp_shift.log 2>&1 & shift_pid=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(FINAL_ODB) \
+	    > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own_pid=$$!; \
 	$(SIGNOFF) run signoff/dfp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/dfp_shift.toml -j $(THREADS) --only power,ir --out build/signoff/dfp_shift || status=1; \
-	$(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(FINAL_ODB) || status=1; \
+	wait $$shift_pid || { status=1; echo "shift-workload power and IR run FAILED"; }; \
+	wait $$own_pid || { status=1; echo "own checks FAILED"; }; \
+	echo "=== shift-workload power and IR ($(SIGNOFF_LOGS)/dfp_shift.log)"; cat $(SIGNOFF_LOGS)/dfp_shift.log; \
+	echo "=== own checks ($(SIGNOFF_LOGS)/own_checks.log)"; cat $(SIGNOFF_LOGS)/own_checks.log; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
