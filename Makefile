@@ -41,7 +41,7 @@ mutants:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check unit mutants check-floorplan early
+ci: model-check unit mutants check-floorplan check-floorplan-fault early
 
 early: place
 	$(SIGNOFF) run signoff/dfp.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -99,7 +99,7 @@ OPENROAD_RUN = env FLOW_OUT=$(FLOW_OUT) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
 FLOW_COMMON  = $(FLOW_STAGES)/common.tcl flow/sdc/func.sdc
 STAMP        = $(FLOW_OUT)/stamps
 
-.PHONY: synth floorplan place check-floorplan
+.PHONY: synth floorplan place check-floorplan check-floorplan-fault
 
 synth:
 	@$(FLOW_STEP) synth $(FLOW_OUT)/cell_count.txt $(FLOW_RTL) flow/config.mk flow/sdc/func.sdc \
@@ -142,6 +142,21 @@ place: floorplan
 
 check-floorplan: place
 	$(OPENROAD_RUN) scripts/check_floorplan.tcl
+
+# The check on a bad input: a copy of the placed database in which a
+# synchronizer's first stage leads into a lockup latch must fail the item
+# "synchronizers ahead of latches".
+FAULT_DIR := build/faults
+check-floorplan-fault: place
+	@mkdir -p $(FAULT_DIR)
+	env FAULT_PLACED=$(PLACED_ODB) FAULT_CHAINS=$(FLOW_OUT)/scan_chains.txt FAULT_NETLIST=$(ORFS_NETLIST) \
+	    FAULT_OUT=$(FAULT_DIR)/sync_ahead_of_latch.odb $(OPENROAD_RUN) tests/cases/sync_ahead_of_latch.tcl
+	@if env CHECK_PLACED=$(FAULT_DIR)/sync_ahead_of_latch.odb $(OPENROAD_RUN) scripts/check_floorplan.tcl \
+	        > $(FAULT_DIR)/check_floorplan.log 2>&1; then \
+	    echo "FAIL  check_floorplan passed a database with a synchronizer ahead of a latch"; exit 1; fi; \
+	grep '^FAIL  synchronizers ahead of latches' $(FAULT_DIR)/check_floorplan.log \
+	    || { echo "FAIL  check_floorplan failed, but not on the synchronizer item"; cat $(FAULT_DIR)/check_floorplan.log; exit 1; }; \
+	echo "PASS  check_floorplan fails the synchronizer item on the bad input"
 
 # ------------------------------------------------------------------------------
 # Back end: clock trees through the final GDS

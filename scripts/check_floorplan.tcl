@@ -628,6 +628,33 @@ item "chain tails" {
         [expr {[llength $misses] ? [join $misses ", "] : "no chain ends on a synchronizer's first stage"}]
 }
 
+# A synchronizer's first stage may lead only into another scan flop: a
+# lockup latch after it puts a second load on the node that may be
+# metastable, which the sign-off crossings check rejects.
+item "synchronizers ahead of latches" {
+    set misses {}
+    set stages 0
+    foreach chain [lsort -integer [array names chain_elements]] {
+        set elements $chain_elements($chain)
+        for {set i 0} {$i < [llength $elements]} {incr i} {
+            set inst [lindex $elements $i]
+            if {![is_scan_flop $inst] || ![is_sync_first_stage [$inst getName] $sync_paths]} {
+                continue
+            }
+            incr stages
+            set next [lindex $elements [expr {$i + 1}]]
+            if {$next ne "" && ![is_scan_flop $next]} {
+                lappend misses "chain $chain: [$inst getName] ahead of latch [$next getName]"
+            }
+        }
+    }
+    if {!$stages} {
+        error "no synchronizer first stage found in the chains"
+    }
+    list [expr {[llength $misses] ? "miss" : "ok"}] \
+        [expr {[llength $misses] ? "[llength $misses] of $stages first stages: [lindex $misses 0]" : "$stages first stages, none ahead of a lockup latch"}]
+}
+
 item "hand-off chain file" {
     set handle [open $chains_file]
     set listed {}

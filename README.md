@@ -67,8 +67,10 @@ It checks the reference model and the committed test cases, runs the unit
 testbenches and the sign-off command's function checks on the RTL (`lock`,
 `design`, `bench`, `mutants`, `coverage`), synthesizes and places the chip,
 holds the placed design to the floorplan and scan targets
-(`scripts/check_floorplan.tcl`), and runs `signoff run --early` on the placed
-database. Other targets:
+(`scripts/check_floorplan.tcl`), runs that check once more on a bad copy of
+the placed database (a synchronizer's first stage rewired into a lockup
+latch, `tests/cases/sync_ahead_of_latch.tcl`) and expects it to fail, and
+runs `signoff run --early` on the placed database. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -77,6 +79,7 @@ database. Other targets:
 | `make signoff` | `make gds`, then the full sign-off run, the shift power and IR run, and the own scripts |
 | `make own-checks` | the project's own scripts on a database (`OWN_CHECK_DB=...`) |
 | `make check-floorplan` | the floorplan and scan check |
+| `make check-floorplan-fault` | the floorplan and scan check on a bad input, expected to fail its synchronizer item |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make model-check` | model self-test, test cases and sine table up to date |
 | `make cases` | regenerate the test cases for the current `FIR_TAPS` |
