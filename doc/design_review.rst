@@ -58,7 +58,7 @@ The first review found these faults.
      - ``scan_en`` switching a stagger mux while its delayed input is high adds or clips a shift edge
      - the stagger select passes a latch open only while both mux inputs are low; ``scan_en`` launched from the falling edge
      - gate-level simulation with SDF at both corners of capture, shift and capture with ``scan_en`` moved across the low phase, one edge per period at every stagger output
-     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 12, ``scripts/stagger_gate_sim.sh``)
+     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 13, ``scripts/stagger_gate_sim.sh``)
    * - R6
      - high
      - a core soft reset alone replays 300 stale words, and the camera side overwrites unread words
@@ -76,7 +76,7 @@ The first review found these faults.
      - BIST reads of the map FIFO cross into cam_clk with no synchronizer and no timing arc
      - every ``*_BIST_CLK`` tied to its port's functional clock; the cam_clk root switched to clk_core in BIST
      - bench ``bist_fault`` with cam_clk at 100 MHz and an injected map FIFO fault; the crossings check in bist mode
-     - bench ``bist_fault`` passes (runs 10 to 12); final-netlist BIST finds the map FIFO fault at 5 of 5 cam_clk phases (runs 10 to 12, ``scripts/bist_gate_sim.sh``); the crossings check passes in bist mode in runs 10 and 12; in run 11 it failed on one item, a synchronizer's first stage ahead of a scan lockup latch, since fixed in the scan stitch
+     - bench ``bist_fault`` passes (runs 10 to 13); final-netlist BIST finds the map FIFO fault at 5 of 5 cam_clk phases (runs 10 to 13, ``scripts/bist_gate_sim.sh``); the crossings check passes in bist mode in runs 10, 12 and 13; in run 11 it failed on one item, a synchronizer's first stage ahead of a scan lockup latch, since fixed in the scan stitch
    * - R9
      - high
      - at 2.40 x 2.56 mm the south and east pad rows do not fit
@@ -88,13 +88,13 @@ The first review found these faults.
      - a chain starting in a late stagger group fails ``scan_in`` hold by several ns
      - chains start in the earliest group or behind a head lockup latch on the undelayed clock
      - shift-mode hold at ``scan_in`` and ``scan_out`` at both corners; the scan check holds each chain's head group
-     - scan check passes (runs 10 to 12); shift-mode hold at ``scan_in`` and ``scan_out`` met at the slow, typical and fast corners (runs 11 and 12); run 10 was 0.077 ns short at ``scan_in[0]``
+     - scan check passes (runs 10 to 12), and in CI with a bad input failing its synchronizer item; shift-mode hold at ``scan_in`` and ``scan_out`` met at the slow, typical and fast corners (runs 11 to 13); run 10 was 0.077 ns short at ``scan_in[0]``
    * - R11
      - medium
      - map data and ``map_clk`` through identical pads miss hold by 0.4 ns under OCV
      - a fixed delay of at least 0.6 ns at the fast corner after the map launch registers
      - output hold on ``map_data*`` and ``map_valid`` in func at both corners
-     - met: func hold passes at the slow, typical and fast corners (runs 10 to 12); +0.40 ns at the fast corner on the trial of run 08
+     - met: func hold passes at the slow, typical and fast corners (runs 10 to 13); +0.40 ns at the fast corner on the trial of run 08
    * - R12
      - medium
      - the size check admits 96,000 logic cells against a 32,000-cell estimate

@@ -140,3 +140,12 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0 router; kit-deck DRC unfinished
      - 52,704
      - 12_clean_signoff_checks.rst
+   * - 13
+     - ``make signoff`` from a fresh clone, recorded: SIGNOFF PASS
+     - +0.79 (clk_core)
+     - 0
+     - +0.055 (worst over modes and corners)
+     - 0
+     - 0 router; kit-deck DRC passes
+     - 52,704
+     - 13_clean_checkout_signoff.rst
