@@ -50,8 +50,12 @@ What the run did not judge, from its own lines:
   beside a folder under ``/var/cache``. ``signoff lock`` in the project's
   own checkout reports ``LOCK PASS`` (0 of 1 locked files missing or
   changed).
-* ``record``: written, not compared, as on any ``--record`` run. The next
-  full run without ``--record`` compares against this row.
+* ``record``: written, not compared, as on any ``--record`` run. A later
+  run on run 13's build, ``signoff run signoff/dfp.toml --only
+  bench,size,placement,routing,power,slack,exceptions,goals,record -j 4``
+  (without ``--record``), compared the same 18 figures with the row:
+  ``PASS  record       18 of 18 items passed`` (its verdict is PARTIAL,
+  as for any ``--only`` run).
 * ``drc``: 877 markers lie inside the kit's pad cells' black boxes, where a
   bond pad meets its I/O cell (Pad.fR_M2 to Pad.fR_TM2), and are not
   counted; nothing inside the SRAMs or pad cells is checked.
@@ -138,5 +142,4 @@ them:
        no result reaches the map FIFO before the flush ends; not shown by a
        run
 
-Not run here: a second full run without ``--record`` to compare against
-the recorded row.
+Not run here: a second full run without ``--record``.

@@ -139,8 +139,9 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
   with `scan_en` and `test_mode` at 0 only; static IR with the pads' own
   current left out; power without glitches. `lock` was not applicable in
   the clone's folder; `signoff lock` in the project's checkout passes.
-- `record` was written, not compared: no full run since has compared
-  against the recorded row.
+- `record` was written by run 13 and compared once since, by a
+  `--only` run on run 13's build (18 of 18 figures within 2%); no second
+  full run has compared against it.
 - Mutant survivors (run 13): 18 (a stagger delay tap stuck, which no port
   of the RTL shows), 90 and 104 (lost resets of the filter's row count and
   the camera's `fval_q`), 97 and 102 (`clear` ignored in the mixer's FIFO
