@@ -125,8 +125,11 @@ them:
        every stagger output, but it was not run on this mutant
    * - 90
      - the filter's ``row_count`` never reset
-     - it is also cleared by ``clear``, and run 04's reading found it
-       rewritten before use; a bench gap is not ruled out
+     - its reset value is 0, so from a start of zeros the lost reset
+       changes nothing, and ``clear`` (a soft reset or BIST) also zeroes
+       it; only a register that powers up non-zero would show the mutant,
+       and whether the mutants' runs start from zeros was not looked into.
+       A bench gap is not ruled out
    * - 104
      - the camera's ``fval_q`` never reset
      - ``fval_q`` follows the pin at every camera clock. The bench's
