@@ -146,3 +146,13 @@ load_ff = 10000
 [[goal]]
 figure = "bench_line_cycles"
 max    = 1056
+
+# ------------------------------------------------------------------------------
+# Outline at RTL freeze
+# ------------------------------------------------------------------------------
+
+# Standard cells and macros of the frozen netlist at 53% utilization of the
+# core, with the pad frame around it: 2.487 x 2.651 mm
+[[goal]]
+figure = "die_area_um2"
+max    = 6600000
