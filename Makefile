@@ -214,6 +214,8 @@ route: modes
 	    $(OPENROAD_RUN) $(FLOW_STAGES)/detail_route.tcl
 	$(call stage_report,5_5_route,drt)
 
+TRUNK_CHECK  := env TMPDIR=/tmp
+
 # Post-route repair: slacks of the other modes from one session a mode and
 # corner on the route report's parasitics, then one repair session
 ECO_SESSIONS := $(foreach mode,bist shift capture,$(foreach corner,slow fast,$(mode):$(corner)))
@@ -235,6 +237,8 @@ eco: route
 	    $(FLOW_STAGES)/route_eco.tcl flow/scripts/clock_build.tcl $(FLOW_STAGES)/scan_groups.tcl \
 	    $(FLOW_COMMON) -- \
 	    $(OPENROAD_RUN) $(FLOW_STAGES)/route_eco.tcl
+	$(TRUNK_CHECK) TRUNK_BEFORE=$(FLOW_OUT)/5_5_route.odb TRUNK_AFTER=$(FLOW_OUT)/5_6_eco.odb \
+	    openroad -exit -no_init scripts/check_trunk_wires.tcl
 	$(call stage_report,5_6_eco,eco)
 
 final: eco
@@ -274,7 +278,8 @@ unit:
 # Database and chain file that the scripts judge
 OWN_CHECK_DB ?= $(PLACED_ODB)
 OWN_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
-OWN_CHECKS   := scan-port-offsets scan-shift-sim reset-x-sim shift-edges hold-buffers clock-tree-check bist-gate-sim stagger-gate-sim
+OWN_CHECKS   := scan-port-offsets scan-shift-sim reset-x-sim shift-edges hold-buffers clock-tree-check bist-gate-sim \
+                stagger-gate-sim check-trunk-fault
 
 .PHONY: own-checks scan-ports $(OWN_CHECKS)
 
@@ -304,6 +309,22 @@ bist-gate-sim:
 
 stagger-gate-sim:
 	scripts/stagger_gate_sim.sh $(OWN_CHECK_DB) $(OWN_CHAINS)
+
+# The trunk wire check of the eco stage, on a routed copy with one trunk
+# net given a stub (tests/cases/perturb_trunk.tcl), must fail
+check-trunk-fault:
+	@mkdir -p build/own_checks/trunk_fault
+	$(TRUNK_CHECK) FAULT_ROUTED=$(FLOW_OUT)/5_5_route.odb FAULT_OUT=build/own_checks/trunk_fault/perturbed.odb \
+	    openroad -exit -no_init tests/cases/perturb_trunk.tcl
+	@if $(TRUNK_CHECK) TRUNK_BEFORE=$(FLOW_OUT)/5_5_route.odb TRUNK_AFTER=build/own_checks/trunk_fault/perturbed.odb \
+	        openroad -exit -no_init scripts/check_trunk_wires.tcl > build/own_checks/trunk_fault/check.log 2>&1; then \
+	    cat build/own_checks/trunk_fault/check.log; echo "FAIL  the trunk wire check passed a perturbed trunk"; exit 1; \
+	else \
+	    grep -E "^(FAIL|  changed)" build/own_checks/trunk_fault/check.log; \
+	    grep -q "^FAIL  trunk wires: 1 of" build/own_checks/trunk_fault/check.log || \
+	        { echo "FAIL  the trunk wire check did not name the perturbed net"; exit 1; }; \
+	    echo "PASS  the trunk wire check fails on a perturbed trunk"; \
+	fi
 
 # Every script runs, and the target fails if any of them failed
 own-checks:

@@ -110,11 +110,13 @@ for corner in ("slow", "fast"):
         print(f"  {clock:<10} {'(domain)':<48} {len(times):>6} {min(times):7.3f} {max(times):7.3f} {spread(times):6.3f}")
         if spread(times) > SKEW_LIMIT:
             misses.append(f"{corner}: skew {spread(times):.3f} ns in domain {clock}")
-    insertion = max(domains["clk_core"]) - pads["clk_core"]
-    print(f"  clk_core insertion from the pad's output {insertion:.3f} ns "
-          f"(pad output at {pads['clk_core']:.3f} ns after the port)")
+    # Arrivals count from the chip's port, so the input pad cell is inside
+    # the insertion that the limit holds
+    insertion = max(domains["clk_core"])
+    print(f"  clk_core insertion from the port {insertion:.3f} ns "
+          f"(input pad cell {pads['clk_core']:.3f} ns, tree {insertion - pads['clk_core']:.3f} ns)")
     if insertion > INSERTION_LIMIT:
-        misses.append(f"{corner}: clk_core insertion {insertion:.3f} ns")
+        misses.append(f"{corner}: clk_core insertion {insertion:.3f} ns from the port")
 
 for corner in ("slow", "fast"):
     registers, source, pads = read("shift", corner)

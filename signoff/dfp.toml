@@ -181,8 +181,14 @@ reason = "scan inputs move only while shifting, when every register runs on clk_
 
 [[crossing]]
 scheme = "static"
-from   = ["test_mode", "scan_en"]
+from   = ["test_mode"]
 reason = "held by case analysis in every mode, and changed by the tester only between modes"
+
+[[crossing]]
+scheme = "static"
+from   = ["scan_en"]
+modes  = ["func", "bist"]
+reason = "held low by case analysis in function and BIST; shift and capture time it from the falling edge of clk_core"
 
 [[crossing]]
 scheme = "static"

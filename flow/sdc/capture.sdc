@@ -14,13 +14,13 @@ source [file join [file dirname [info script]] clocks.tcl]
 # Mode
 # ------------------------------------------------------------------------------
 
-# The tester holds both for the whole capture cycle.
+# The tester holds test_mode for the whole capture cycle. scan_en is timed
+# from its fall, so it is not held (test_ports.tcl).
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 0 [get_ports scan_en]
 
-# With scan_en low every group takes the undelayed clock. The select reaches
-# the stagger mux through a latch, which the timer does not pass a constant
-# through, so the muxes are held here.
+# With scan_en low at the capture edge every group takes the undelayed clock.
+# The select reaches the stagger mux through a latch, which the timer does not
+# pass a constant through, so the muxes are held here.
 set_case_analysis 0 [get_pins u_core*u_clock_reset*stagger*u_mux/S]
 
 source [file join [file dirname [info script]] board.tcl]

@@ -14,8 +14,9 @@ source [file join [file dirname [info script]] clocks.tcl]
 # Mode
 # ------------------------------------------------------------------------------
 
-# The tester holds both for the whole shift.
-set_case_analysis 1 [get_ports {test_mode scan_en}]
+# The tester holds test_mode for the whole shift. scan_en is timed from
+# its rise, so it is not held (test_ports.tcl).
+set_case_analysis 1 [get_ports test_mode]
 
 # Every group takes its delayed clock while shifting. The select reaches the
 # stagger mux through a latch, which the timer does not pass a constant
@@ -32,7 +33,8 @@ source [file join [file dirname [info script]] test_ports.tcl]
 # The kit's scan flop checks D whatever SCE is, so functional paths between
 # staggered groups would show as hold failures. Every scan flop's SCE is on
 # scan_en (scripts/check_scan_enable.tcl), as is the test pin of every clock
-# gate, so while shifting D and GATE select nothing and these paths are false.
+# gate. scan_en is timed to settle before every shift edge, so at a shift
+# edge D and GATE select nothing and these paths are false.
 set scan_flops  [get_cells -filter "ref_name =~ sg13g2_sdfrbp*" *]
 set clock_gates [get_cells -filter "ref_name =~ sg13g2_slgcp*" *]
 set_false_path -to [get_pins -of_objects $scan_flops -filter "name == D"]

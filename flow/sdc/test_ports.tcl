@@ -12,3 +12,14 @@ set_input_delay  {*}$core_clock -max 10.0 $test_inputs
 set_input_delay  {*}$core_clock -min 0.0  $test_inputs
 set_output_delay {*}$core_clock -max 10.0 $test_outputs
 set_output_delay {*}$core_clock -min 0.0  $test_outputs
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# The tester launches scan_en from the falling edge of clk_core and has it
+# settled at the pin 6 ns before the next rising edge (20 - 6 = 14 ns in the
+# 40 ns test period). Shift times its rise and capture its fall, at every SCE,
+# clock gate test pin and stagger latch input.
+set_input_delay -clock clk_core -clock_fall -max 14.0 [get_ports scan_en]
+set_input_delay -clock clk_core -clock_fall -min 0.0  [get_ports scan_en]
