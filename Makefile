@@ -279,7 +279,7 @@ unit:
 OWN_CHECK_DB ?= $(PLACED_ODB)
 OWN_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
 OWN_CHECKS   := scan-port-offsets scan-shift-sim reset-x-sim shift-edges hold-buffers clock-tree-check bist-gate-sim \
-                stagger-gate-sim check-trunk-fault
+                stagger-gate-sim check-trunk-fault pad-antenna pad-antenna-fault
 
 .PHONY: own-checks scan-ports $(OWN_CHECKS)
 
@@ -325,6 +325,39 @@ check-trunk-fault:
 	        { echo "FAIL  the trunk wire check did not name the perturbed net"; exit 1; }; \
 	    echo "PASS  the trunk wire check fails on a perturbed trunk"; \
 	fi
+
+# Antenna ratios of the nets on the output pads' c2p, which the sign-off
+# antenna check skips. On a routed copy with three of these nets given
+# metal or cuts beyond the limits (tests/cases/pad_antenna_plate.tcl) it
+# must fail on exactly those three, and pass a fourth net drawn with two
+# overlapping plates.
+PAD_ANTENNA       := env TMPDIR=/tmp openroad -python -exit -threads 1 scripts/pad_input_antenna.py
+PAD_ANTENNA_FAULT := build/own_checks/pad_antenna_fault
+
+pad-antenna:
+	$(PAD_ANTENNA) $(OWN_CHECK_DB)
+
+pad-antenna-fault:
+	@mkdir -p $(PAD_ANTENNA_FAULT) && rm -f $(PAD_ANTENNA_FAULT)/plate.odb
+	@env TMPDIR=/tmp FAULT_ROUTED=$(OWN_CHECK_DB) FAULT_OUT=$(PAD_ANTENNA_FAULT)/plate.odb \
+	    openroad -exit -no_init -threads 1 tests/cases/pad_antenna_plate.tcl > $(PAD_ANTENNA_FAULT)/plate.log 2>&1 \
+	    || { cat $(PAD_ANTENNA_FAULT)/plate.log; echo "FAIL  pad antenna bad input: not written"; exit 1; }; \
+	grep "^pad_antenna_plate:" $(PAD_ANTENNA_FAULT)/plate.log
+	@if $(PAD_ANTENNA) $(PAD_ANTENNA_FAULT)/plate.odb > $(PAD_ANTENNA_FAULT)/check.log 2>&1; then \
+	    cat $(PAD_ANTENNA_FAULT)/check.log; echo "FAIL  the pad input antenna check passed three overloaded nets"; exit 1; \
+	fi; \
+	grep -E "^(MISS|FAIL)" $(PAD_ANTENNA_FAULT)/check.log; \
+	nets=$$(sed -n 's/^pad_antenna_plate: \(.*\) given .*/\1/p' $(PAD_ANTENNA_FAULT)/plate.log); \
+	named=0; while read -r net; do grep -qF "MISS  $$net " $(PAD_ANTENNA_FAULT)/check.log && named=$$((named + 1)); done <<< "$$nets"; \
+	kept=$$(sed -n 's/^pad_antenna_plate: \(.*\) kept within limits.*/\1/p' $(PAD_ANTENNA_FAULT)/plate.log); \
+	if [[ $$named -ne 3 ]] || [[ $$(grep -c "^MISS" $(PAD_ANTENNA_FAULT)/check.log) -ne 3 ]] \
+	        || ! grep -q "^FAIL  pad input antenna: 3 of" $(PAD_ANTENNA_FAULT)/check.log; then \
+	    echo "FAIL  the pad input antenna check failed, but not on the three overloaded nets alone"; exit 1; \
+	fi; \
+	if [[ -z "$$kept" ]] || ! grep -qF "ok    $$kept " $(PAD_ANTENNA_FAULT)/check.log; then \
+	    echo "FAIL  the pad input antenna check counted overlapping plates more than once"; exit 1; \
+	fi; \
+	echo "PASS  the pad input antenna check fails on the three overloaded nets alone"
 
 # Every script runs, and the target fails if any of them failed
 own-checks:
