@@ -193,6 +193,41 @@ In test mode every flop is clocked from the ``clk_core`` pad through a test
 clock mux at each domain root, the asynchronous resets are held inactive,
 and every SRAM enable is held low.
 
+4.4 FIFO flush
+--------------
+
+A soft reset, and the end of every BIST run, flush both FIFOs. The core side
+clears the pipeline and raises a flush request, which reaches the camera
+side through a two-flop synchronizer. The camera side acknowledges through
+another once no result is half sent on the map bus. Both FIFO pointers stay
+at zero until the acknowledgement has arrived and the soft reset bit has been
+cleared. The pipeline clear lasts at least seven core cycles, and the pixel
+FIFO head holds no word after the clear's first cycle, so the mixer takes no
+word and the filter passes no result while the clear lasts.
+
+When ``cam_clk`` is stopped, the stopped clock stands in for the
+acknowledgement, and the camera side is cleared without its clock while the
+request is raised. The clear ends when the request falls or when the core
+sees ``cam_clk`` running again, and is released through a two-flop
+synchronizer on the camera clock, so the camera side stays cleared for at
+least the first two ``cam_clk`` edges after a restart. If the soft reset bit
+is still set at that point, the request needs two more edges to pass its own
+synchronizer, and the camera side runs for those two edges before the flush
+reaches it.
+
+No pixel or marker can be written in those two edges. The capture enable
+passes a two-flop synchronizer that is cleared with the camera side, so it
+reaches the framing logic on the same edge as the flush request. The line and
+marker state is cleared as well, and the frame valid history is cleared high,
+so neither a line that is already on the pins nor a frame that starts in
+those two edges can be taken before the flush arrives.
+
+A soft reset that is set and cleared while ``cam_clk`` is stopped leaves no
+flush pending, and the camera side then leaves its clear on the third edge
+after the restart. A frame whose ``cam_fval`` is already high on that edge
+counts as running and is dropped whole. A frame whose ``cam_fval`` rises
+after that edge is captured.
+
 5 Test
 ======
 

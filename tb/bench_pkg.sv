@@ -81,6 +81,14 @@ package bench_pkg;
     localparam int  SHIFT_CYCLES            = 1000;
     localparam real TRANSIENT_WRITE_DELAY_NS = 1500.0;
     localparam int  FAULT_PHASES            = 3;
+
+    // A soft reset while cam_clk is stopped clears the camera side, which
+    // then stays cleared for the first two edges after cam_clk restarts
+    localparam int  RESTART_CLEAR_EDGES     = 2;
+
+    // Soft reset bit cleared this long after cam_clk restarts, in steps
+    localparam int  RESTART_POINTS          = 8;
+    localparam real RESTART_STEP_NS         = 10.0;
     localparam int  SOFT_SWEEP_POINTS       = 7;
     localparam int  SOFT_SWEEP_RANDOM_POINTS = 2;
 

@@ -67,6 +67,13 @@ module camera_source
         cam_data = data;
     endtask
 
+    // Pins set at once, for a line that is already running when cam_clk starts
+    task automatic present(input bit fval, input bit lval, input logic [11:0] data);
+        cam_fval = fval;
+        cam_lval = lval;
+        cam_data = data;
+    endtask
+
     task automatic idle(input int cycles);
         repeat (cycles)
             launch(1'b0, 1'b0, 12'($urandom));

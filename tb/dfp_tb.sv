@@ -805,9 +805,83 @@ module dfp_tb;
             error("map words came out after rst_n, with capture disabled");
     endtask
 
+    // A camera soft reset set and cleared while cam_clk is stopped clears the
+    // camera side, which leaves its clear on the third edge after the restart.
+    // A frame whose cam_fval is first sampled high on that edge was already
+    // running and is dropped whole. One that starts an edge later is taken.
+    task automatic frame_after_restart(input int first_high_edge, input int frame, input bit taken);
+        int start_words;
+
+        wait (!camera.request_pending);
+        stop_cam_clock();
+        #((CLOCK_STOP_CORE_CYCLES + 8) * core_period_ns);
+        soft_reset(CAMERA_RESET, CAPTURE_EN);
+        wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, "flush with cam_clk stopped");
+
+        // The camera's first launch follows the next edge and is sampled at the one after
+        camera.present(1'b0, 1'b0, 12'd0);
+        start_words = receiver.words_discarded;
+        cam_enable = 1;
+        #(1.0);
+        repeat (first_high_edge - 3) begin
+            @(posedge cam_clk);
+            #(1.0);
+        end
+        if (taken)
+            check_frame(fringe, frame);
+        else
+            skip_frame(fringe, frame);
+        drain();
+        if (!taken) begin
+            #(DRAIN_LINE_TIMES * line_time_ns());
+            if (receiver.words_discarded != start_words)
+                error($sformatf("%0d map words from a frame already running when the camera side left its clear",
+                                receiver.words_discarded - start_words));
+        end
+    endtask
+
+    // cam_clk restarts into a camera soft reset that was set while it was
+    // stopped, with a line on the pins from the first edge. The bit is cleared
+    // release_ns after the restart, so the flush request falls at a point
+    // that moves across the camera side's clear release.
+    task automatic restart_in_soft_reset(input real release_ns);
+        stop_cam_clock();
+        #((CLOCK_STOP_CORE_CYCLES + 8) * core_period_ns);
+        write_reg(REG_CONTROL, CAPTURE_EN | CAMERA_RESET);
+        expect_reg(REG_STATUS, 32'h1 << CAMERA_CLOCK_STOPPED | 32'h1 << FLUSH_BUSY,
+                   "STATUS with the soft reset held and cam_clk stopped",
+                   32'h1 << CAMERA_CLOCK_STOPPED | 32'h1 << FLUSH_BUSY);
+
+        camera.present(1'b1, 1'b1, 12'hA5A);
+        camera.front_porch = 0;
+        camera.stop_after_line = 0;
+        frame_sent = 1'b0;
+        fork
+            begin
+                camera.send_frame(fringe, 0);
+                frame_sent = 1'b1;
+            end
+        join_none
+
+        fork
+            write_reg(REG_CONTROL, CAPTURE_EN);
+        join_none
+        wait (spi_cs_n === 1'b0);
+        #(write_lead_ns() - release_ns);
+        cam_enable = 1;
+
+        wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, "flush after cam_clk restarted");
+        expect_reg(REG_STATUS, 32'h1 << CAMERA_IDLE, "CAMERA_IDLE during the line that was on the pins",
+                   32'h1 << CAMERA_IDLE | 32'h1 << CAMERA_CLOCK_STOPPED);
+        wait (frame_sent);
+        camera.front_porch = FRAME_FRONT_PORCH;
+        camera.stop_after_line = -1;
+    endtask
+
     task automatic run_resets();
         logic [31:0] data [$];
         logic [31:0] value;
+        logic [31:0] frames;
         int          start_words;
 
         // Capture runs on a reference of one entry, so its maps are not checked
@@ -857,16 +931,45 @@ module dfp_tb;
         expect_reg(REG_CARRIER_PHASE, value, "first write after rst_n in mid-frame");
         expect_reg(REG_CONTROL, 0, "CONTROL after rst_n");
         expect_reg(REG_STATUS, 0, "REF_VALID after rst_n", 32'h1 << REF_VALID);
+
+        // Capture is enabled again ahead of the frame's last line, which must
+        // still be dropped, so the core's first line after rst_n opens a frame
+        validate_reference();
+        enable_capture();
+        if (camera.frame_line >= fringe.frame_line_count[0] - 1)
+            error("capture was enabled after the last line of the frame had begun");
         expect_reg(REG_QUALITY_MIN, 32'h10, "QUALITY_MIN after rst_n");
         wait (frame_sent);
         if (receiver.words_discarded != start_words)
-            error("map words came out after rst_n, with capture disabled");
+            error("map words came out after rst_n from the frame it cut");
 
-        stage = "resets frame after rst_n";
+        stage = "resets frame starting as the camera side leaves its clear";
+        camera.stop_after_line = 5;
+        frame_after_restart(RESTART_CLEAR_EDGES + 1, 0, 1'b0);
+        camera.stop_after_line = -1;
+
+        // Pixels on the pins while the flush has not yet reached the camera
+        // side must never be written. Both FIFOs are then empty, which BIST
+        // needs for its start.
+        stage = "resets cam_clk restarted in a soft reset";
+        start_words = receiver.words_discarded;
+        read_reg(REG_FRAME_COUNT, frames);
+        for (int point = 0; point < RESTART_POINTS; point++)
+            restart_in_soft_reset(RESTART_STEP_NS * point);
+        #(DRAIN_LINE_TIMES * line_time_ns());
+        if (receiver.words_discarded != start_words)
+            error($sformatf("%0d map words after cam_clk restarted in soft resets",
+                            receiver.words_discarded - start_words));
+        expect_reg(REG_FRAME_COUNT, frames, "FRAME_COUNT after cam_clk restarted in soft resets");
+        expect_reg(REG_ERRORS, 0, "ERRORS after cam_clk restarted in soft resets");
+        write_reg(REG_CONTROL, 0);
+        write_reg(REG_BIST_CONTROL, BIST_START);
+        expect_reg(REG_ERRORS, 0, "ERRORS after a BIST start that needs both FIFOs empty");
+        bist_to_end("BIST after cam_clk restarted in soft resets", 0);
+
+        stage = "resets frame starting an edge after the camera side leaves its clear";
         setup_case(fringe);
-        #(CAPTURE_SETTLE_NS);
-        check_frame(fringe, 1);
-        drain();
+        frame_after_restart(RESTART_CLEAR_EDGES + 2, 1, 1'b1);
 
         // Each soft reset alone, with a transfer right after it
         stage = "resets CORE_RESET alone";
@@ -1180,6 +1283,71 @@ module dfp_tb;
     // Run: shift
     // ------------------------------------------------------------------------
 
+    // Shift starts with the last result line of a frame still in the core.
+    // Without stitched chains (RTL and the synthesis netlist) every register
+    // keeps its functional path while shifting, so the line reaches the map
+    // bus whole only if every staggered group is clocked by the shift clock.
+    // A group without its shift edges holds its results back. The final
+    // netlist shifts its chains instead, which shows at scan_out, and its map
+    // bus is then not counted.
+    task automatic shift_line_in_flight();
+        int line_beats;
+        bit chains;
+
+        camera.stop_after_line = 4;
+        receiver.discard();
+        line_beats = -receiver.beats;
+        frame_sent = 1'b0;
+        fork
+            begin
+                camera.send_frame(fringe, 0);
+                frame_sent = 1'b1;
+            end
+        join_none
+        camera.wait_line(4);
+        #(LINE_PIXELS * cam_period_ns);
+        stop_cam_clock();
+        line_beats += receiver.beats;
+
+        // The beat launched by the last cam_clk edge is still on the bus
+        @(negedge clk_core);
+        line_beats += int'(map_valid === 1'b1);
+        macro_checks = 0;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        core_period_ns = SHIFT_PERIOD_NS;
+        chains = 0;
+        repeat (SHIFT_CYCLES) begin
+            @(posedge clk_core);
+            #(SHIFT_PERIOD_NS / 8.0);
+            scan_in = 6'($urandom);
+            @(negedge clk_core);
+            line_beats += int'(map_valid === 1'b1);
+            if (scan_out !== 6'd0)
+                chains = 1;
+        end
+        @(negedge clk_core);
+        scan_en = 1'b0;
+        @(negedge clk_core);
+
+        if (chains)
+            note("scan_out moved while shifting: stitched chains, map bus not counted");
+        else if (line_beats != 2 * ROW_RESULTS)
+            error($sformatf("%0d map beats from a result line that was in the core when shift began, expected %0d",
+                            line_beats, 2 * ROW_RESULTS));
+
+        assert_reset();
+        #(1.0);
+        test_mode = 1'b0;
+        scan_in = 6'd0;
+        core_period_ns = function_period_ns;
+        cam_enable = 1;
+        #(RESET_LENGTH_NS);
+        release_reset();
+        wait (frame_sent);
+        camera.stop_after_line = -1;
+    endtask
+
     task automatic run_shift();
         logic [31:0] value;
 
@@ -1239,6 +1407,9 @@ module dfp_tb;
         check_frame(fringe, 1);
         drain();
         expect_reg(REG_ERRORS, 0, "ERRORS after the frame");
+
+        stage = "shift with a result line in flight";
+        shift_line_in_flight();
     endtask
 
     // ------------------------------------------------------------------------

@@ -6,10 +6,11 @@
 
 module fifo_tb;
 
-    localparam realtime CORE_PERIOD       = 8.695;
-    localparam realtime CAM_PERIODS [2]   = '{10.0, 8.0};
-    localparam int      ROUNDS            = 16;
-    localparam int      SOFT_RESET_CYCLES = 47;
+    localparam realtime CORE_PERIOD        = 8.695;
+    localparam realtime CAM_PERIODS [2]    = '{10.0, 8.0};
+    localparam int      ROUNDS             = 16;
+    localparam int      SOFT_RESET_CYCLES  = 47;
+    localparam int      CLEAR_LEAST_CYCLES = 7;
 
     // ------------------------------------------------------------------------
     // Clocks
@@ -263,6 +264,27 @@ module fifo_tb;
                 void'(pixel_model.pop_front());
         end
         fifo_take <= take_now;
+    end
+
+    // Pipeline clear
+    // The core pipeline takes no word from the FIFO head and passes no result
+    // during a clear. It relies on the clear never lasting a single cycle,
+    // and on the head holding a word in its first cycle at most.
+    int clear_length   = 0;
+    int clears         = 0;
+    int shortest_clear = 0;
+
+    always @(negedge clk_core) begin
+        if (pipeline_clear && clear_length > 0 && fifo_valid)
+            error("pixel FIFO head valid after the first cycle of a pipeline clear");
+        if (!pipeline_clear && clear_length > 0) begin
+            if (clear_length < CLEAR_LEAST_CYCLES)
+                error($sformatf("pipeline clear high for %0d core cycles", clear_length));
+            if (clears == 0 || clear_length < shortest_clear)
+                shortest_clear = clear_length;
+            clears++;
+        end
+        clear_length = pipeline_clear ? clear_length + 1 : 0;
     end
 
     // ------------------------------------------------------------------------
@@ -546,6 +568,9 @@ module fifo_tb;
 
         $display("%0d flushes, longest %0d core cycles after the request, %0d stops, longest full-rate run %0d",
                  flushes, longest_flush, stops, longest_run);
+        $display("%0d pipeline clears, shortest %0d core cycles", clears, shortest_clear);
+        if (clears == 0)
+            error("no pipeline clear");
         if (longest_run < 1024)
             error($sformatf("longest full-rate run %0d words", longest_run));
 
