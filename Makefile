@@ -214,7 +214,7 @@ route: modes
 	    $(OPENROAD_RUN) $(FLOW_STAGES)/detail_route.tcl
 	$(call stage_report,5_5_route,drt)
 
-TRUNK_CHECK  := env TMPDIR=/tmp
+TRUNK_CHECK  := env TMPDIR=/tmp openroad -python -exit -threads 1 scripts/check_trunk_wires.py
 
 # Post-route repair: slacks of the other modes from one session a mode and
 # corner on the route report's parasitics, then one repair session
@@ -237,8 +237,7 @@ eco: route
 	    $(FLOW_STAGES)/route_eco.tcl flow/scripts/clock_build.tcl $(FLOW_STAGES)/scan_groups.tcl \
 	    $(FLOW_COMMON) -- \
 	    $(OPENROAD_RUN) $(FLOW_STAGES)/route_eco.tcl
-	$(TRUNK_CHECK) TRUNK_BEFORE=$(FLOW_OUT)/5_5_route.odb TRUNK_AFTER=$(FLOW_OUT)/5_6_eco.odb \
-	    openroad -exit -no_init scripts/check_trunk_wires.tcl
+	$(TRUNK_CHECK) $(FLOW_OUT)/5_5_route.odb $(FLOW_OUT)/5_6_eco.odb
 	$(call stage_report,5_6_eco,eco)
 
 final: eco
@@ -314,10 +313,10 @@ stagger-gate-sim:
 # net given a stub (tests/cases/perturb_trunk.tcl), must fail
 check-trunk-fault:
 	@mkdir -p build/own_checks/trunk_fault
-	$(TRUNK_CHECK) FAULT_ROUTED=$(FLOW_OUT)/5_5_route.odb FAULT_OUT=build/own_checks/trunk_fault/perturbed.odb \
+	env TMPDIR=/tmp FAULT_ROUTED=$(FLOW_OUT)/5_5_route.odb FAULT_OUT=build/own_checks/trunk_fault/perturbed.odb \
 	    openroad -exit -no_init tests/cases/perturb_trunk.tcl
-	@if $(TRUNK_CHECK) TRUNK_BEFORE=$(FLOW_OUT)/5_5_route.odb TRUNK_AFTER=build/own_checks/trunk_fault/perturbed.odb \
-	        openroad -exit -no_init scripts/check_trunk_wires.tcl > build/own_checks/trunk_fault/check.log 2>&1; then \
+	@if $(TRUNK_CHECK) $(FLOW_OUT)/5_5_route.odb build/own_checks/trunk_fault/perturbed.odb \
+	        > build/own_checks/trunk_fault/check.log 2>&1; then \
 	    cat build/own_checks/trunk_fault/check.log; echo "FAIL  the trunk wire check passed a perturbed trunk"; exit 1; \
 	else \
 	    grep -E "^(FAIL|  changed)" build/own_checks/trunk_fault/check.log; \

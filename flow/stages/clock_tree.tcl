@@ -27,10 +27,13 @@ detailed_placement
 # Trunk rule
 # ------------------------------------------------------------------------------
 
-# Twice the default width and spacing on Metal5, where the long trunk
-# spans run. TopMetal1 is already eight times as wide, and any rule on it
-# kept the global router from converging on this floorplan.
-create_ndr -name clock_trunk -width {Metal5 0.42} -spacing {Metal5 0.42}
+# Twice the default width on Metal5, where the long trunk spans run.
+# TopMetal1 is already eight times as wide, and any rule on it kept the
+# global router from converging on this floorplan. The spacing stays the
+# layer's own: with twice the spacing the detailed router, reading the
+# routed trunk back in the ECO, took its one-track jogs for spacing faults
+# of the net with itself and rerouted those spans (run 14).
+create_ndr -name clock_trunk -width {Metal5 0.42} -spacing {Metal5 0.21}
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 
 proc trunk_nets {} {

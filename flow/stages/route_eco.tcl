@@ -355,46 +355,6 @@ dict for {net flag} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 
-# Clock trunk
-# In run 11 this stage's router left the two trunk nets at trunk_west_0
-# open at its pins, with Metal5 pieces under the minimum area, though no
-# cell on them had changed. The wires of every untouched trunk net are
-# kept aside and put back if the router changes them.
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-set kept_trunk {}
-foreach net [$block getNets] {
-    if {[dict exists $touched $net] || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set rule [$net getNonDefaultRule]
-    if {$rule eq "NULL" || [$rule getName] ne "clock_trunk"} {
-        continue
-    }
-    set copy [odb::dbWire_create $block]
-    $copy append [$net getWire]
-    dict set kept_trunk $net [list $copy [[$net getWire] count]]
-}
-puts "ECO: [dict size $kept_trunk] trunk nets kept aside"
-
-proc restore_trunk {} {
-    set restored 0
-    dict for {net entry} $::kept_trunk {
-        lassign $entry copy count
-        set wire [$net getWire]
-        if {$wire ne "NULL" && [$wire count] == $count} {
-            continue
-        }
-        puts "ECO: trunk net [$net getName] changed by the router ([expr {$wire eq "NULL" ? 0 : [$wire count]}] wire elements, $count before), put back"
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        set fresh [odb::dbWire_create [ord::get_db_block]]
-        $fresh append $copy
-        $fresh attach $net
-        incr restored
-    }
-    return $restored
-}
 global_route -end_incremental
 connect_supplies
 
@@ -412,11 +372,8 @@ while {[check_antennas] && $rounds < 3} {
 }
 connect_supplies
 
-# The trunk put back. A trial on run 11's routed database found three
-# trunk nets changed, each by a few wire elements at its buffers' pins,
-# where run 11's sign-off found the opens and the Metal5 pieces under the
-# minimum area. Sign-off's routing and LVS checks judge the result.
-puts "ECO: [restore_trunk] trunk nets put back"
+# The clock trunk nets keep their wires: the Makefile's trunk check
+# (scripts/check_trunk_wires.py) fails the stage otherwise.
 
 # Checks
 set channel [open $drc_report]

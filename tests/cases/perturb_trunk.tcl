@@ -5,7 +5,7 @@
 # Writes a copy of a routed database in which the first clock trunk net has
 # a 2 um Metal5 stub more at its driving cell, as a router touching an
 # untouched trunk would leave. `make check-trunk-fault` expects
-# scripts/check_trunk_wires.tcl to fail on the copy.
+# scripts/check_trunk_wires.py to fail on the copy.
 #
 # Environment: FAULT_ROUTED (routed database), FAULT_OUT (database to write).
 
