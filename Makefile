@@ -41,7 +41,7 @@ mutants:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check unit mutants check-floorplan check-floorplan-fault early
+ci: model-check unit reset-sweep mutants check-floorplan check-floorplan-fault early
 
 early: place
 	$(SIGNOFF) run signoff/dfp.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -54,7 +54,8 @@ early: place
 # The three parts read only the final database and run side by side (the
 # main run with THREADS threads, the shift-workload power and IR run with
 # two); the second and third write their output to build/signoff_logs and
-# it is printed once all three have ended.
+# it is printed once all three have ended. The hand-off views are built
+# last, from the final database and the two runs' IR results.
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
 # the main figures.
 SIGNOFF_FLAGS ?=
@@ -71,6 +72,7 @@ signoff: gds
 	wait $$own_pid || { status=1; echo "own checks FAILED"; }; \
 	echo "=== shift-workload power and IR ($(SIGNOFF_LOGS)/dfp_shift.log)"; cat $(SIGNOFF_LOGS)/dfp_shift.log; \
 	echo "=== own checks ($(SIGNOFF_LOGS)/own_checks.log)"; cat $(SIGNOFF_LOGS)/own_checks.log; \
+	$(MAKE) --no-print-directory handoff || { status=1; echo "hand-off views FAILED"; }; \
 	exit $$status
 
 # ------------------------------------------------------------------------------
@@ -259,6 +261,107 @@ gds: final
 	@ln -sf $(ORFS_NETLIST) $(FLOW_OUT)/results/1_synth.v
 	@cat $(FLOW_OUT)/report_6_final_slow.txt $(FLOW_OUT)/report_6_final_fast.txt
 
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Every view comes from the final database, and the IR summaries from the
+# sign-off runs, so `make signoff` comes first. HANDOFF_DB, HANDOFF_GDS and
+# the run folders take another build's files. Each openroad session has one
+# thread, and at most three run at once.
+HANDOFF          := build/handoff
+HANDOFF_LOGS     := $(HANDOFF)/logs
+HANDOFF_SCRIPTS  := flow/scripts/handoff
+HANDOFF_DB       ?= $(FINAL_ODB)
+HANDOFF_GDS      ?= $(FINAL_GDS)
+HANDOFF_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
+HANDOFF_IR_FUNC  ?= build/signoff/dfp
+HANDOFF_IR_SHIFT ?= build/signoff/dfp_shift
+HANDOFF_ENV       = env FLOW_OUT=$(FLOW_OUT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF) \
+                    TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
+HANDOFF_RUN       = $(HANDOFF_ENV) openroad -exit -no_init -threads 1
+HANDOFF_PYTHON    = $(HANDOFF_ENV) openroad -python -exit
+
+# The pad table in doc/interface.rst must match the database's pinout. After
+# a pad has moved it is renewed with pinout.py --rst build/handoff/pinout.csv.
+
+# Sessions side by side: each argument is NAME=COMMAND, logged as NAME.log.
+# Every one is waited for, its result lines are printed, and any failure
+# prints its log's tail and fails the step.
+define handoff_sessions
+	@status=0; pids=(); names=(); \
+	for session in $(1); do \
+	    name=$${session%%=*}; \
+	    bash -c "$${session#*=}" > $(HANDOFF_LOGS)/$$name.log 2>&1 & pids+=($$!); names+=($$name); \
+	done; \
+	for index in "$${!pids[@]}"; do \
+	    log=$(HANDOFF_LOGS)/$${names[$$index]}.log; \
+	    if wait $${pids[$$index]}; then \
+	        grep -h -E '^[A-Z]+  ' $$log; \
+	    else \
+	        status=1; echo "FAIL  handoff: $${names[$$index]}, see $$log"; tail -5 $$log; \
+	    fi; \
+	done; \
+	exit $$status
+endef
+
+.PHONY: handoff handoff-ir handoff-ir-pictures handoff-pinout-fault
+
+handoff:
+	@test -f $(HANDOFF_DB) || { echo "FAIL  handoff: no database $(HANDOFF_DB)"; exit 1; }
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)
+	$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py $(HANDOFF_GDS) $(HANDOFF)/dfp_chip.gds
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pinout.py --db $(HANDOFF_DB) --csv $(HANDOFF)/pinout.csv \
+	    > $(HANDOFF_LOGS)/pinout.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/pinout.log; exit 1; }
+	$(PYTHON) $(HANDOFF_SCRIPTS)/pinout.py --check $(HANDOFF)/pinout.csv doc/interface.rst
+	$(call handoff_sessions,\
+	    'parasitics=$(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/parasitics.tcl' \
+	    'abstract=$(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/abstract.tcl' \
+	    'netlist=$(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/netlist.tcl')
+	$(call handoff_sessions,\
+	    $(foreach corner,slow typ fast,'liberty_$(corner)=HANDOFF_CORNER=$(corner) $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/timing_model.tcl'))
+	$(call handoff_sessions,\
+	    $(foreach mode,func bist shift,'sdc_$(mode)=HANDOFF_MODE=$(mode) $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/constraints.tcl'))
+	$(call handoff_sessions,\
+	    'sdc_capture=HANDOFF_MODE=capture $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/constraints.tcl' \
+	    $(foreach corner,slow fast,'arrivals_$(corner)=$(HANDOFF_ENV) CLOCK_DB=$(HANDOFF_DB) CLOCK_CORNER=$(corner) CLOCK_MODE=shift openroad -exit -no_init -threads 1 scripts/clock_arrivals.tcl'))
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/chains.py --db $(HANDOFF_DB) --chains $(HANDOFF_CHAINS) \
+	    --slow $(HANDOFF_LOGS)/arrivals_slow.log --fast $(HANDOFF_LOGS)/arrivals_fast.log --out $(HANDOFF)/scan \
+	    > $(HANDOFF_LOGS)/chains.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/chains.log; exit 1; }
+	@grep -h '^CHAINS' $(HANDOFF_LOGS)/chains.log
+	$(MAKE) --no-print-directory handoff-ir
+	$(PYTHON) $(HANDOFF_SCRIPTS)/manifest.py --handoff $(HANDOFF) --db $(HANDOFF_DB) --gds $(HANDOFF_GDS) \
+	    --ir-function $(HANDOFF_IR_FUNC) --ir-shift $(HANDOFF_IR_SHIFT)
+
+handoff-ir:
+	@mkdir -p $(HANDOFF)/ir
+	$(PYTHON) $(HANDOFF_SCRIPTS)/ir.py --run $(HANDOFF_IR_FUNC) --workload function --out $(HANDOFF)/ir
+	$(PYTHON) $(HANDOFF_SCRIPTS)/ir.py --run $(HANDOFF_IR_SHIFT) --workload shift --out $(HANDOFF)/ir
+
+# The drop maps are committed with the run records
+handoff-ir-pictures: handoff-ir
+	cp $(HANDOFF)/ir/function.png runs/ir_func.png
+	cp $(HANDOFF)/ir/shift.png runs/ir_shift.png
+
+# The check on a bad input: a copy of the pad table with two scan inputs
+# exchanged must fail on exactly those two pads. Pads stay where they are
+# from placement on, so the placed database serves.
+HANDOFF_PINOUT_DB ?= $(PLACED_ODB)
+HANDOFF_FAULT     := $(HANDOFF)/pinout_fault
+handoff-pinout-fault:
+	@mkdir -p $(HANDOFF_FAULT)
+	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pinout.py --db $(HANDOFF_PINOUT_DB) --csv $(HANDOFF_FAULT)/pinout.csv \
+	    > $(HANDOFF_FAULT)/pinout_db.log 2>&1 || { tail -3 $(HANDOFF_FAULT)/pinout_db.log; exit 1; }
+	@if $(PYTHON) $(HANDOFF_SCRIPTS)/pinout.py --check $(HANDOFF_FAULT)/pinout.csv tests/cases/pinout_swapped.rst \
+	        > $(HANDOFF_FAULT)/pinout_check.log 2>&1; then \
+	    echo "FAIL  the pinout check passed a table with two scan inputs exchanged"; exit 1; fi; \
+	misses=$$(grep -c '^MISS' $(HANDOFF_FAULT)/pinout_check.log); \
+	if [[ $$misses -ne 2 ]] || ! grep -q "^MISS  pad 30 Port" $(HANDOFF_FAULT)/pinout_check.log \
+	        || ! grep -q "^MISS  pad 31 Port" $(HANDOFF_FAULT)/pinout_check.log; then \
+	    echo "FAIL  the pinout check failed, but not on pads 30 and 31 alone"; cat $(HANDOFF_FAULT)/pinout_check.log; exit 1; fi; \
+	cat $(HANDOFF_FAULT)/pinout_check.log; \
+	echo "PASS  the pinout check fails pads 30 and 31 of the bad table"
+
 back-end: gds
 
 # ------------------------------------------------------------------------------
@@ -269,6 +372,13 @@ back-end: gds
 
 unit:
 	tests/unit/run.sh
+
+# Resets swept over every cycle of each clock crossing, then the bad inputs,
+# each of which must fail
+.PHONY: reset-sweep
+reset-sweep:
+	scripts/reset_sweep.sh
+	scripts/reset_sweep.sh --bad-input
 
 # ------------------------------------------------------------------------------
 # Own sign-off scripts
