@@ -388,7 +388,7 @@ reset-sweep:
 OWN_CHECK_DB ?= $(PLACED_ODB)
 OWN_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
 OWN_CHECKS   := scan-port-offsets scan-shift-sim reset-x-sim shift-edges hold-buffers clock-tree-check bist-gate-sim \
-                stagger-gate-sim check-trunk-fault pad-antenna pad-antenna-fault
+                stagger-gate-sim check-trunk-fault pad-antenna pad-antenna-fault clock-tree-fault
 
 .PHONY: own-checks scan-ports $(OWN_CHECKS)
 
@@ -418,6 +418,23 @@ bist-gate-sim:
 
 stagger-gate-sim:
 	scripts/stagger_gate_sim.sh $(OWN_CHECK_DB) $(OWN_CHAINS)
+
+# The port register item of the clock tree check, on a copy with one
+# camera input register clocked through four delay cells
+# (tests/cases/late_port_register.tcl), must fail
+CLOCK_FAULT := build/own_checks/clock_tree_fault
+clock-tree-fault:
+	@mkdir -p $(CLOCK_FAULT)
+	env TMPDIR=/tmp FAULT_DB=$(OWN_CHECK_DB) FAULT_OUT=$(CLOCK_FAULT)/late.odb \
+	    openroad -exit -no_init tests/cases/late_port_register.tcl
+	@if FLOW_OUT=$(FLOW_OUT) CLOCK_CHECK_OUT=$(CLOCK_FAULT)/check scripts/clock_tree_check.sh $(CLOCK_FAULT)/late.odb \
+	        > $(CLOCK_FAULT)/check.log 2>&1; then \
+	    cat $(CLOCK_FAULT)/check.log; echo "FAIL  the clock tree check passed a late port register"; exit 1; \
+	fi; \
+	grep -E "^MISS" $(CLOCK_FAULT)/check.log; \
+	if ! grep -q "^MISS  slow: [0-9]* cam_clk port registers beyond .*data_q\\[0\\]" $(CLOCK_FAULT)/check.log; then \
+	    echo "FAIL  the clock tree check failed, but not on the late port register"; exit 1; fi; \
+	echo "PASS  the clock tree check fails on a late port register"
 
 # The trunk wire check of the eco stage, on a routed copy with one trunk
 # net given a stub (tests/cases/perturb_trunk.tcl), must fail

@@ -162,3 +162,21 @@ foreach pin [sta::all_registers -clock_pins] {
     incr count
 }
 puts "REGISTERS $count"
+
+# Registers on the function mode's port paths
+if {$mode eq "func"} {
+    set inputs  [get_ports {cam_data[*] cam_lval cam_fval spi_cs_n spi_mosi}]
+    set outputs [get_ports {map_data[*] map_valid spi_miso}]
+    set port_registers {}
+    foreach path_end [find_timing_paths -from $inputs -path_delay min_max -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend port_registers [get_full_name [get_cells -of_objects [get_property $path_end endpoint]]]
+    }
+    foreach path_end [find_timing_paths -to $outputs -path_delay min_max -group_path_count 100000 \
+                          -endpoint_path_count 1 -unique_paths_to_endpoint] {
+        lappend port_registers [get_full_name [get_cells -of_objects [get_property $path_end startpoint]]]
+    }
+    foreach cell [lsort -unique $port_registers] {
+        puts "PORT_REGISTER [string map {" " "_"} $cell]"
+    }
+}

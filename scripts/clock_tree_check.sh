@@ -10,7 +10,7 @@ set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/results/6_final.odb}
 flow_out=${FLOW_OUT:-$root/build/flow}
-out=$root/build/own_checks/clock_tree_check
+out=${CLOCK_CHECK_OUT:-$root/build/own_checks/clock_tree_check}
 jobs=2
 
 fail() {
@@ -59,17 +59,24 @@ out = pathlib.Path(sys.argv[1])
 misses = []
 
 
+PERIODS = {"clk_core": 8.695, "cam_clk": 10.0, "map_clk": 10.0, "spi_sclk": 40.0}
+port_registers = {}
+
+
 def read(mode, corner):
     path = out / f"{mode}.{corner}.log"
     registers = []
     pads = {}
     counted = None
     source = None
+    port_registers[(mode, corner)] = set()
     for line in path.read_text().splitlines():
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "ARRIVAL":
+        if fields[0] == "PORT_REGISTER":
+            port_registers[(mode, corner)].add(fields[1])
+        elif fields[0] == "ARRIVAL":
             if len(fields) != 7:
                 raise SystemExit(f"FAIL  clock tree check: unparsed line in {path}: {line}")
             kind, clock, group, name, time, master = fields[1:]
@@ -117,6 +124,32 @@ for corner in ("slow", "fast"):
           f"(input pad cell {pads['clk_core']:.3f} ns, tree {insertion - pads['clk_core']:.3f} ns)")
     if insertion > INSERTION_LIMIT:
         misses.append(f"{corner}: clk_core insertion {insertion:.3f} ns from the port")
+
+    # Port registers within 2% of the period or 300 ps of their clock's
+    # mean arrival, 3% or 500 ps at a macro. Sign-off's own port skew
+    # item excuses every core register, which shift staggers by design.
+    names = port_registers[("func", corner)]
+    if not names:
+        raise SystemExit(f"FAIL  clock tree check: no function-mode port register at the {corner} corner")
+    by_clock = collections.defaultdict(list)
+    for kind, clock, group, name, time in registers:
+        if name.rsplit("/", 1)[0] in names:
+            by_clock[clock].append((kind, name, time))
+    if sum(len(found) for found in by_clock.values()) < len(names):
+        raise SystemExit(f"FAIL  clock tree check: {len(names)} port registers named, "
+                         f"{sum(len(found) for found in by_clock.values())} with an arrival")
+    for clock, found in sorted(by_clock.items()):
+        mean = sum(time for _, _, time in found) / len(found)
+        worst = max(found, key=lambda entry: abs(entry[2] - mean))
+        limit = max(0.02 * PERIODS[clock], 0.3)
+        macro_limit = max(0.03 * PERIODS[clock], 0.5)
+        over = [name for kind, name, time in found
+                if abs(time - mean) > (macro_limit if kind == "macro" else limit)]
+        print(f"  {clock:<10} port registers {len(found):>4}, mean {mean:.3f} ns, "
+              f"farthest {worst[1]} at {worst[2]:.3f} ns (limit {limit:.3f} ns)")
+        if over:
+            misses.append(f"{corner}: {len(over)} {clock} port registers beyond {limit:.3f} ns of the mean, "
+                          f"{worst[1]} at {worst[2] - mean:+.3f} ns")
 
 for corner in ("slow", "fast"):
     registers, source, pads = read("shift", corner)

@@ -201,3 +201,11 @@ scheme = "static"
 from   = ["cam_data", "cam_lval", "cam_fval", "u_core.u_map_output.beat_valid", "u_core.u_map_output.beat_data"]
 modes  = ["bist"]
 reason = "BIST starts only with capture off, the camera idle and both FIFOs empty, so no pixel is taken and no map beat is sent"
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+[[timing.offset]]
+name   = ["u_core/*", "scan_*lockup_*"]
+reason = "scan_en reaches every scan flop, clock gate and stagger latch, which shift on staggered edges by design; shift and capture time it path by path against each group's own edge, and scripts/clock_tree_check.sh holds the function mode's port registers to their mean arrival"
