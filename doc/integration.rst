@@ -68,12 +68,95 @@ BIST runs with capture disabled and the camera between frames, or with the
 camera unplugged. It destroys the reference line, so the host must load it
 again before capture. A run takes about 90 us at 115 MHz.
 
-5 Hand-off views
+5 Production test
+=================
+
+A tester drives ``clk_core`` at 25 MHz (40 ns, high for the first 20 ns)
+with ``test_mode`` high and ``rst_n`` high for the whole test. Every
+register then runs on ``clk_core`` through the test clock muxes, the
+asynchronous resets are held inactive and every SRAM enable is held low.
+``cam_clk`` and ``spi_sclk`` are unused and held low.
+
+Scan shift. With ``scan_en`` high the six chains (829 or 830 flops each)
+shift one bit a rising edge from ``scan_in[5:0]`` to ``scan_out[5:0]``,
+and each shift group takes its delayed clock, so the groups shift on
+staggered edges inside the high phase. ``scan_in`` is applied from 0 to
+10 ns after a rising edge and ``scan_out`` is strobed with 10 ns of tester
+setup before the next one. The functional outputs follow the chains and
+must be masked.
+
+Capture. ``scan_en`` is launched from a falling edge of ``clk_core`` and
+must be settled at the pin at least 6 ns before the next rising edge (it
+changes between 20 and 34 ns after a rising edge). With ``scan_en`` low
+every group takes the undelayed clock, and one rising edge captures. The
+functional inputs are applied and the outputs strobed with the same 10 ns
+budgets as the scan pins.
+
+Memory BIST runs in function, with ``test_mode`` and ``scan_en`` low, over
+SPI as in section 4. A tester without a camera clock can run it with
+``cam_clk`` held low.
+
+6 Board loads and pad drive
+===========================
+
+Every output is a ``sg13g2_IOPadOut16mA`` pad, timed into a 10 pF board load,
+which leaves the FPGA the 4.0 ns of setup of section 2 on ``map_data`` and
+``map_valid``. A heavier load slows the outputs beyond the timed budget. Every input is a ``sg13g2_IOPadIn`` pad, timed for a
+driver of the strength of ``sg13g2_buf_4`` on the board side.
+
+7 Hand-off views
 ================
 
-Chip integration needs the GDS with seal ring and fill, the LEF, the
-Liberty timing views, the scan-inserted netlist with its chain and group
-description, the SPEF and the SDC of each mode. The placed design already
-gives the chain and group description (``build/flow/scan_chains.txt``) and
-the SDC files are in ``flow/sdc/``. The other views come from the back end,
-which is not complete yet; the README lists what is open.
+``make handoff`` builds every view from the final layout database into
+``build/handoff``, and ``make signoff`` runs it last. ``MANIFEST.csv`` there
+lists each view with the stage, corner and mode that it comes from.
+
+.. table:: Hand-off views
+
+   ==========================  ====================================================================
+   View                        Use
+   ==========================  ====================================================================
+   ``dfp_chip.gds``            the tape-out stream, with seal ring and density fill
+   ``lef/dfp_chip.lef``        abstract for placing the die in a package or multi-die layout; pins
+                               on the bond pads, obstructions over the rest
+   ``lib/dfp_chip_*.lib``      timing model of the chip in func mode at the slow, typical and fast
+                               corners, from the routed and extracted design
+   ``netlist/dfp_chip.v``      scan-inserted netlist for gate-level simulation and equivalence;
+                               ``dfp_chip.pg.v`` adds the supply pins for LVS
+   ``spef/dfp_chip.*.spef``    parasitics at RC max, nom and min, from the extraction that the
+                               flow's timing uses
+   ``sdc/dfp_chip.*.sdc``      constraints of func, bist, shift and capture as the final timing
+                               applied them
+   ``scan/``                   chains in shift order with the group of each flop, lockup latches,
+                               shift groups with their measured edges, and the shift and capture
+                               procedure
+   ``pinout.csv``              every pad's number, side, order, centre, cell, port and function;
+                               the same table is in *Anabranch-DFP interface*, section 1
+   ``ir/``                     power, worst drop per rail with its place, and a drop map for the
+                               function and shift workloads
+   ==========================  ====================================================================
+
+Figures that rest on the SRAMs' abstracts (LEF, SPEF and IR over the
+macros), on the kit's fast SRAM view (characterized at -55 C against the
+chip's -40 C corner) or on its SRAM Liberty without leakage are marked as
+estimates in the manifest.
+
+8 Not judged by sign-off
+========================
+
+The sign-off command passed the chip without judging these, and the
+integrator should know it.
+
+* The insides of the SRAMs and the pad cells are black boxes in DRC and
+  LVS, as the kit delivers them. The kit's own pad cells against its bond
+  pad give 877 recommended-rule markers (Pad.fR, metal exit length) inside
+  the pad cells, from the cells' drawing, not from their placement.
+* The antenna rule at the output pads' core-side inputs, which the kit's
+  LEF gives no gate area. The project's own check holds those nets to the
+  kit's no-diode limits (worst metal ratio about 100 against 200).
+* Static IR drop is computed with ideal supplies at the pads' pins, without
+  the pads' own current.
+* Power comes from an activity without cell delays, so glitch power is not
+  included.
+* Equivalence is proved with ``scan_en`` and ``test_mode`` low. The scan
+  paths are checked by the project's own chain shift simulation instead.

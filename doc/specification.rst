@@ -264,10 +264,12 @@ unit into six groups. The rules are:
   functional clock and always selects the undelayed clock in function.
 * The tester launches ``scan_en`` from the shift clock's falling edge, and
   it must be settled at the pin at least 6 ns before the next rising edge.
-  At the slow corner ``scan_en`` reaches the scan flops 3.6 ns and the
-  stagger latches 5.3 ns after the pin, and no mode times it, since every
-  mode holds it constant. A later change is still clean at the stagger
-  outputs, but a clock gate can miss the first shift edge.
+  Shift mode times its rise and capture mode its fall from that edge, at
+  every ``SCE``, every clock gate's test pin and every stagger latch input.
+  Its fanout tree is built from ``sg13g2_buf_4``. At the slow corner it
+  reaches the stagger select latches, its latest loads, 3.2 ns after the
+  pin and 2.8 ns before they close, and the scan flops and clock gates with
+  10 ns of setup slack (run 16).
 * Every chain starts in the earliest group or behind a head lockup latch on
   the undelayed clock, so ``scan_in`` holds against the latest group.
 
@@ -354,7 +356,7 @@ to west, joined to a core ring fed by the ten core supply pads.
 --------------
 
 The clk_core trunk runs from the northeast pad over ring 1 on TopMetal1 and
-Metal5 with a double-width, double-spacing rule, buffered only in rows, to
+Metal5 with a double-width rule at the layer's own spacing, buffered only in rows, to
 the middle of each band and into balanced leaf trees below the stagger cells.
 SRAM clock pins are tapped ahead of the register leaves, which gains margin
 on the 6.5 ns read path and on the 1.05 ns ``DIN`` hold at the slow corner.
@@ -375,7 +377,7 @@ The targets are listed below. The sign-off limits hold the same figures.
    Setup uncertainty                    3% of each period (0.261 ns on clk_core)
    Hold uncertainty                     50 ps
    OCV derate                           5% early and late, cells and nets
-   clk_core insertion, skew             3.5 ns from the pad, 0.6 ns in each domain and group
+   clk_core insertion, skew             3.5 ns from the pin with the pad cell, 0.6 ns in each domain and group
    Camera inputs                        4.5 ns input delay
    Map outputs                          4.0 ns output delay to ``map_clk``
    SPI                                  16 ns each way
