@@ -149,3 +149,39 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0 router; kit-deck DRC passes
      - 52,704
      - 13_clean_checkout_signoff.rst
+   * - 14
+     - ``make gds`` with ``scan_en`` timed in shift and capture; slack run only
+     - +0.79 (clk_core); -0.599 in shift and capture (``scan_en`` to a stagger latch)
+     - -0.647 (shift, capture)
+     - +0.055 (worst over modes and corners)
+     - 0
+     - 0 router; kit-deck DRC not run
+     - 52,704
+     - 14_scan_enable_and_trunk.rst
+   * - 15
+     - ``make signoff`` from a fresh clone, trunk rule at the layer's spacing; stopped in the sign-off
+     - +0.79 (clk_core, flow report)
+     - 0
+     - -
+     - 0
+     - 0 router; kit-deck DRC not run
+     - 52,707
+     - 15_trunk_rule.rst
+   * - 16
+     - ``make signoff`` from a fresh clone, ``scan_en`` tree upsized: SIGNOFF FAIL on port skew in shift and capture
+     - +0.661 (clk_core); 0.000 at the borrowing stagger latches
+     - 0
+     - +0.030 (bist, fast)
+     - 0
+     - 0 router; kit-deck DRC passes
+     - 52,712
+     - 16_scan_enable_timed.rst
+   * - 17
+     - ``make signoff`` from a fresh clone after the closure fixes, recorded: SIGNOFF PASS
+     - +0.661 (clk_core); 0.000 at the borrowing stagger latches, 2.83 to spare
+     - 0
+     - +0.030 (bist, fast)
+     - 0
+     - 0 router; kit-deck DRC passes
+     - 52,712
+     - 17_closure_signoff.rst

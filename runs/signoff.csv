@@ -4,16 +4,16 @@ dfp,bench_shift_end_ns,42522.5
 dfp,bench_shift_start_ns,2517.5
 dfp,bench_workload_end_ns,1.52645e+06
 dfp,bench_workload_start_ns,1.35251e+06
-dfp,cell_area_um2,839507
+dfp,cell_area_um2,845991
 dfp,core_area_um2,3.05459e+06
 dfp,die_area_um2,6.59304e+06
-dfp,excepted_endpoints,6228
-dfp,exceptions,31
-dfp,hold_slack_ns,0.055268
+dfp,excepted_endpoints,6356
+dfp,exceptions,30
+dfp,hold_slack_ns,0.030277
 dfp,max_delays_ns,8
 dfp,period_ns,8.695
-dfp,power_mw,52.4955
-dfp,setup_slack_ns,0.789456
+dfp,power_mw,52.524
+dfp,setup_slack_ns,0
 dfp,synth_cells,40459
-dfp,timed_endpoints,47379
-dfp,wire_length_um,2.43542e+06
+dfp,timed_endpoints,57499
+dfp,wire_length_um,2.4363e+06

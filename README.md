@@ -10,55 +10,65 @@ one pixel a cycle, with eight SRAM macros, in a 72-pad die.
 
 ![Routed chip](runs/layout_final.png)
 
-The routed chip (run 13): three rows of 512x64 macros, the logic bands between
+The routed chip (run 17): three rows of 512x64 macros, the logic bands between
 them, the clock trunks on the upper layers, and the pad ring.
 
-**Status: SIGNOFF PASS (run 13).** `make signoff SIGNOFF_FLAGS=--record`
-ran in one piece from a fresh clone with an empty build folder: RTL to a
-routed, density-filled GDS with seal ring, then the sign-off command, which
-ended `SIGNOFF PASS dfp: 28 passed; not applicable: lock, frozen, rebuilt,
-levels, faults, record`, with every mode at the slow, typical and fast
-corners, beside the shift-workload power and IR run and all of the
-project's own scripts, which passed. `runs/signoff.csv` is that run's
-recorded row, and `signoff/pending` is empty. What the run did not judge,
-and the weaknesses known, are under Open items. The RTL is frozen: later
-RTL changes need a reason from a report, a review or a failing test.
+**Status: SIGNOFF PASS (run 17).** `make signoff SIGNOFF_FLAGS=--record`
+ran in one piece from a fresh clone beside the project's checkout, with an
+empty build folder: RTL to a routed, density-filled GDS with seal ring, then
+the sign-off command, which ended `SIGNOFF PASS dfp: 29 passed; not applicable: frozen, rebuilt, levels,
+faults, record`, with every mode at the
+slow, typical and fast corners and `lock` judged, beside the shift-workload
+power and IR run, all of the project's own scripts, which passed, and the
+hand-off views. `runs/signoff.csv` is that run's recorded row, and
+`signoff/pending` is empty. Since run 13, `scan_en` is timed in shift and
+capture, the post-route ECO leaves the clock trunks alone at the cause, the
+insertion is measured from the port, and the resets are swept over every
+cycle of each transfer between clocks; runs 14 to 17 give the figures. What
+the run did not judge, and the weaknesses known, are under Open items. The
+RTL is frozen: later RTL changes need a reason from a report, a review or a
+failing test.
 
 ## Targets
 
 The table gives each target of the specification against the latest figure
-and the run that measured it. Run records are in `runs/`. Figures of runs 12
-and 13 are from the sign-off command on the final database with extracted
+and the run that measured it. Run records are in `runs/`. Figures of run 17
+are from the sign-off command on the final database with extracted
 parasitics, or from the project's own scripts on that database.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput (`line_cycles`) | at most 1,056 | 1,024 | 11 (bench `workload`, `throughput`); goal `bench_line_cycles` passes in 13 |
-| Cells (logic, no pads or macros) | about 32,000 planned, 64,000 ceiling | 40,406 at `FIR_TAPS` = 8 (synthesis); 52,704 placed cells at the end | 01, 13 |
-| Setup, every mode, slow corner | met | met: clk_core +0.79 ns (flow report) | 13 |
-| Hold, every mode and corner | met | met: +0.055 ns worst (`runs/signoff.csv`) | 13 |
-| clk_core insertion from the pad | at most 3.5 ns | 2.82 ns from the pad's output (slow, extracted) | 13 (`clock_tree_check.sh`) |
-| Skew in each domain and shift group | at most 0.6 ns | 0.41 ns in a domain, 0.19 ns in a group (slow) | 13 (`clock_tree_check.sh`) |
-| Clock pin slew | at most 150 ps (typical) | met | 13 |
-| Slew and load at every pin | the kit's and the macros' limits | met | 13 |
-| Flops on one shift edge | at most 30% | 23.6% | 13 (`shift_edges.tcl`) |
-| Scan chains | 6, lengths within 2% | 829 to 830 flops (0.12%), all shift intact | 13 (`scan_shift_sim.sh`) |
-| Stagger outputs with SDF (review R5) | one edge a period | 0 violations, every chain intact, both corners | 13 (`stagger_gate_sim.sh`) |
-| BIST on the final netlist (review R8) | map FIFO fault found at every cam_clk phase | 5 of 5 phases, clean run passes | 13 (`bist_gate_sim.sh`) |
-| Four-state reset simulation | no unknown output | none unknown | 13 (`reset_x_sim.sh`) |
-| Gate-level bench on the final netlist | passes from every start | passes | 13 |
-| Hold-buffer area | under 8% of cell area | 2.01% | 13 (`hold_buffers.tcl`) |
-| Static IR drop, function | at most 1.6% | 0.28% (VDD), 0.22% (VSS) | 13 |
-| Static IR drop, shift | at most 1.6% | 0.16% (VDD), 0.15% (VSS) at 44.1 mW | 13 (`signoff/dfp_shift.toml`) |
-| Utilization at the floorplan | 53% | 53.2% (62.0% with the tree and repairs) | 02, 13 |
-| Die | at least 2.48 x 2.64 mm | 2.487 x 2.651 mm | 02 |
-| Bench on the RTL | every run passes | 16 of 16 items | 13 |
-| Mutants | 85% of all, 70% in control | 29 of 30 (96.7%), 16 of 20 (80%); five survivors listed in run 13's record | 13 |
-| Coverage (lines, branches) | 90% | 99.4%, 99.1% | 13 |
-| Synchronizers and crossings | clean | clean | 13 |
-| Routing, antennas, grid | clean | clean | 13 |
-| LVS | clean | clean | 13 |
-| DRC | clean | clean: the kit's decks pass, 877 markers inside the pad cells' black boxes not counted | 13 |
+| Throughput (`line_cycles`) | at most 1,056 | 1,024 | 11 (bench `workload`, `throughput`); goal `bench_line_cycles` passes in 17 |
+| Cells (logic, no pads or macros) | about 32,000 planned, 64,000 ceiling | 40,406 at `FIR_TAPS` = 8 (synthesis); 52,712 placed cells at the end | 01, 17 |
+| Die area (outline at RTL freeze) | at most 6,600,000 um2 | 6,593,040 um2 (2.487 x 2.651 mm) | 17 (goal `die_area_um2`) |
+| Setup, every mode, slow corner | met | met: clk_core +0.661 ns in func and bist; the stagger select latches borrow, 2.83 ns to spare (`scan_en`, shift and capture) | 17 |
+| Hold, every mode and corner | met | met: +0.030 ns worst (bist, fast corner) | 17 |
+| `scan_en` settling (6 ns before the rising edge) | met at every `SCE`, clock gate and stagger latch | 3.2 ns from the pin to the latest stagger latch (slow); `SCE` setup slack at least 10 ns | 17 |
+| clk_core insertion from the pin, pad cell included | at most 3.5 ns | 3.228 ns slow (pad 0.424 ns), 1.383 ns fast | 17 (`clock_tree_check.sh`) |
+| Skew in each domain and shift group | at most 0.6 ns | 0.38 ns in a domain (slow) | 17 (`clock_tree_check.sh`) |
+| Function-mode port registers | within 2% of the period or 300 ps of the mean | within 0.1 ns | 17 (`clock_tree_check.sh`) |
+| Clock pin slew | at most 150 ps (typical) | met | 17 |
+| Slew and load at every pin | the kit's and the macros' limits | met | 17 |
+| Flops on one shift edge | at most 30% | 23.6% | 17 (`shift_edges.tcl`) |
+| Scan chains | 6, lengths within 2% | 829 to 830 flops (0.12%), all shift intact | 17 (`scan_shift_sim.sh`) |
+| Stagger outputs with SDF (review R5) | one edge a period | every stagger output, every chain intact, both corners | 17 (`stagger_gate_sim.sh`) |
+| BIST on the final netlist (review R8) | map FIFO fault found at every cam_clk phase | 5 of 5 phases, clean run passes | 17 (`bist_gate_sim.sh`) |
+| Four-state reset simulation | no unknown output | none unknown | 17 (`reset_x_sim.sh`) |
+| Resets at every cycle of each transfer between clocks | every step passes | 159 of 159 | `make reset-sweep` (in CI) |
+| Gate-level bench on the final netlist | passes from every start | 22 of 22 | 17 |
+| Hold-buffer area | under 8% of cell area | 2.02% | 17 (`hold_buffers.tcl`) |
+| Static IR drop, function | at most 1.6% | 0.29% (VDD), 0.22% (VSS) at 52.5 mW | 17 |
+| Static IR drop, shift | at most 1.6% | 0.16% (VDD), 0.15% (VSS) at 44.2 mW | 17 (`signoff/dfp_shift.toml`) |
+| Antenna at the output pads' inputs | metal ratio under 200, cuts under 20 | 102.0 worst | 17 (`pad_input_antenna.py`) |
+| Clock trunks through the ECO | unchanged | 16 of 16 | 17 (`check_trunk_wires.py`) |
+| Utilization at the floorplan | 53% | 53.2% (62.2% with the tree and repairs) | 02, 17 |
+| Bench on the RTL | every run passes | 16 of 16 items | 17 |
+| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20; survivors 90, 97 and 102, equivalent at the ports from reading | 17 |
+| Coverage (lines, branches) | 90% | 99.4%, 99.1% | 17 |
+| Synchronizers and crossings | clean | clean | 17 |
+| Routing, antennas, grid | clean | clean | 17 |
+| LVS | clean | clean | 17 |
+| DRC | clean | clean: the kit's decks pass; 877 recommended-rule markers inside the pad cells not counted (cause in run 14) | 17 |
 
 ## Running
 
@@ -79,7 +89,10 @@ runs `signoff run --early` on the placed database. Other targets:
 | --- | --- |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching |
 | `make gds` | clock trees, global and detailed routing, the post-route ECO, fill, GDS with seal ring and density fill |
-| `make signoff` | `make gds`, then the full sign-off run, the shift power and IR run and the own scripts side by side (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`) |
+| `make signoff` | `make gds`, then the full sign-off run, the shift power and IR run and the own scripts side by side (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the hand-off views |
+| `make handoff` | the hand-off views from the final database into `build/handoff` (section 7 of the integration notes) |
+| `make handoff-ir-pictures` | the two drop maps into `runs/` |
+| `make reset-sweep` | every reset at every cycle of each transfer between clocks, from random starts, then the bad inputs, which must fail |
 | `make own-checks` | the project's own scripts on a database (`OWN_CHECK_DB=...`) |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-floorplan-fault` | the floorplan and scan check on a bad input, expected to fail its synchronizer item |
@@ -106,6 +119,13 @@ sign-off command does not:
 | `scripts/clock_tree_check.sh` | insertion, skew per domain and shift group, shift edges, both corners |
 | `scripts/bist_gate_sim.sh` | BIST on the final netlist at five cam_clk phases with a map FIFO fault |
 | `scripts/stagger_gate_sim.sh` | stagger outputs with SDF through capture, shift and capture |
+| `scripts/pad_input_antenna.py` | antenna ratios of the output pads' core-side inputs, which the kit's LEF leaves unjudged (`pad-antenna-fault` must fail) |
+| `scripts/check_trunk_wires.py` | clock trunk wires unchanged by the ECO; run by the eco stage (`check-trunk-fault` must fail) |
+| `scripts/worst_paths.py` | worst setup and hold path of each mode and corner from a sign-off run, for the run records |
+
+`clock_tree_check.sh` also holds the function mode's port registers to their
+mean arrival (`clock-tree-fault` must fail), since sign-off's own port skew
+item excuses every core register, which shift staggers by design.
 
 ## Tools
 
@@ -130,29 +150,35 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Open items
 
-`signoff/pending` is empty after run 13. Open or not judged:
+`signoff/pending` is empty after run 17. Open or not judged:
 
-- Not judged by the command in run 13, from its own notes: the insides of
-  the SRAMs and pad cells (black boxes in DRC and LVS; 877 DRC markers
-  where a bond pad meets its I/O cell are not counted); antenna at the
-  output pads' and bond pads' inputs (no ANTENNAGATEAREA); equivalence
-  with `scan_en` and `test_mode` at 0 only; static IR with the pads' own
-  current left out; power without glitches. `lock` was not applicable in
-  the clone's folder; `signoff lock` in the project's checkout passes.
-- `record` was written by run 13 and compared once since, by a
-  `--only` run on run 13's build (18 of 18 figures within 2%); no second
-  full run has compared against it.
-- Mutant survivors (run 13): 18 (a stagger delay tap stuck, which no port
-  of the RTL shows), 90 and 104 (lost resets of the filter's row count and
-  the camera's `fval_q`), 97 and 102 (`clear` ignored in the mixer's FIFO
-  take and the filter's `result_map`). Their reasons in run 13's record
-  come from reading the RTL and the bench; none has a better test yet.
-- The post-route ECO's detailed router reroutes clock trunk nets on which
-  no cell changed (one in runs 12 and 13, three in a trial on run 11's
-  database). The ECO keeps the trunk wires aside and puts them back once
-  after its last routing pass, which is a workaround, not a cure.
-- `make signoff` takes about three hours at 8 threads (run 13: 1 h 48 min
-  to the GDS, 71 min of sign-off, the kit's DRC decks last).
+- Not judged by the command in run 17, from its own notes: the insides of
+  the SRAMs and pad cells (black boxes in DRC and LVS; 877 recommended-rule
+  markers, Pad.fR, inside the pad cells, from the kit's pad cells against
+  its bond pad, as run 14 traced); equivalence with `scan_en` and
+  `test_mode` at 0 only; static IR with the pads' own current left out;
+  power without glitches. The output pads' inputs are held by the project's
+  own antenna check instead.
+- The `[[timing.offset]]` entry for the scan-enable registers is mode-blind,
+  so the command's port skew item no longer judges the function mode's
+  port registers; `clock_tree_check.sh` holds them instead.
+- The stagger select latches borrow, so the command's worst setup slack in
+  shift and capture reads 0.000 ns; `scripts/worst_paths.py` gives the
+  borrow to spare (2.83 ns at the slow corner in run 17).
+- Mutants 90, 97 and 102 survive. Each is equivalent at the ports from
+  reading the RTL, with a bench assertion of its condition (run 17's
+  record); no proof.
+- The reset sweep covers one clock phase relation and the first transfer
+  of each kind; the BIST-end flush is not swept. In Verilator an
+  asynchronous reset acts only on its edge, so the sweep runs the chip with
+  `rst_n` high for 2 us before its first reset, and the committed bench
+  fails its reset-low output check when started from random values
+  (`+verilator+rand+reset+2`), which no check runs.
+- The hand-off Liberty is written by OpenSTA with `area : N` lacking its
+  semicolon, which a strict reader may refuse; its arcs were not compared
+  with flat timing of the chip.
+- Release 1.0 has not been run: it needs a `--release` run against run
+  17's row.
 
 ## RTL freeze
 
