@@ -192,6 +192,10 @@ Not judged, or left
 * ``clocks``: the registers that ``scan_en`` reaches are listed as clocked
   apart in every mode; the own clock tree check holds the function mode's
   port registers instead.
-* ``record``: written by this run, not compared.
+* ``record``: written by this run, not compared by it. A later run on run
+  17's build against the committed row, ``signoff run signoff/dfp.toml
+  --only bench,size,placement,routing,power,slack,exceptions,goals,record``,
+  gave ``PASS  record       18 of 18 items passed`` (PARTIAL, as any
+  ``--only`` run).
 * ``mutants``: survivors 90, 97 and 102, equivalent at the ports from
   reading, not proved.
