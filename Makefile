@@ -41,7 +41,7 @@ mutants:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check unit reset-sweep mutants check-floorplan check-floorplan-fault early
+ci: model-check unit reset-sweep mutants check-floorplan check-floorplan-fault handoff-pinout-fault early
 
 early: place
 	$(SIGNOFF) run signoff/dfp.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -281,6 +281,7 @@ HANDOFF_ENV       = env FLOW_OUT=$(FLOW_OUT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OU
                     TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 HANDOFF_RUN       = $(HANDOFF_ENV) openroad -exit -no_init -threads 1
 HANDOFF_PYTHON    = $(HANDOFF_ENV) openroad -python -exit
+HANDOFF_STA       = $(HANDOFF_ENV) sta -no_init -no_splash -exit
 
 # The pad table in doc/interface.rst must match the database's pinout. After
 # a pad has moved it is renewed with pinout.py --rst build/handoff/pinout.csv.
@@ -305,7 +306,7 @@ define handoff_sessions
 	exit $$status
 endef
 
-.PHONY: handoff handoff-ir handoff-ir-pictures handoff-pinout-fault
+.PHONY: handoff handoff-ir handoff-ir-pictures handoff-pinout-fault handoff-model-fault
 
 handoff:
 	@test -f $(HANDOFF_DB) || { echo "FAIL  handoff: no database $(HANDOFF_DB)"; exit 1; }
@@ -320,6 +321,9 @@ handoff:
 	    'netlist=$(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/netlist.tcl')
 	$(call handoff_sessions,\
 	    $(foreach corner,slow typ fast,'liberty_$(corner)=HANDOFF_CORNER=$(corner) $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/timing_model.tcl'))
+	$(call handoff_sessions,\
+	    $(foreach corner,slow typ fast,'model_$(corner)=HANDOFF_CORNER=$(corner) $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/model_check.tcl'))
+	$(MAKE) --no-print-directory handoff-model-fault
 	$(call handoff_sessions,\
 	    $(foreach mode,func bist shift,'sdc_$(mode)=HANDOFF_MODE=$(mode) $(HANDOFF_RUN) $(HANDOFF_SCRIPTS)/constraints.tcl'))
 	$(call handoff_sessions,\
@@ -348,7 +352,7 @@ handoff-ir-pictures: handoff-ir
 # from placement on, so the placed database serves.
 HANDOFF_PINOUT_DB ?= $(PLACED_ODB)
 HANDOFF_FAULT     := $(HANDOFF)/pinout_fault
-handoff-pinout-fault:
+handoff-pinout-fault: place
 	@mkdir -p $(HANDOFF_FAULT)
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pinout.py --db $(HANDOFF_PINOUT_DB) --csv $(HANDOFF_FAULT)/pinout.csv \
 	    > $(HANDOFF_FAULT)/pinout_db.log 2>&1 || { tail -3 $(HANDOFF_FAULT)/pinout_db.log; exit 1; }
@@ -361,6 +365,22 @@ handoff-pinout-fault:
 	    echo "FAIL  the pinout check failed, but not on pads 30 and 31 alone"; cat $(HANDOFF_FAULT)/pinout_check.log; exit 1; fi; \
 	cat $(HANDOFF_FAULT)/pinout_check.log; \
 	echo "PASS  the pinout check fails pads 30 and 31 of the bad table"
+
+# The model check on a bad input: the slow model as write_timing_model wrote
+# it, whose map_clk has no arc from cam_clk, must fail on the map bus's 17
+# outputs and on nothing else. Needs the work files of `make handoff`.
+MODEL_FAULT_REPORT := $(HANDOFF)/work/model_check_fault.txt
+handoff-model-fault:
+	@if HANDOFF_CORNER=slow MODEL_CHECK_LIB=$(HANDOFF)/work/dfp_chip_slow_1p08V_125C.raw.lib \
+	        MODEL_CHECK_REPORT=$(MODEL_FAULT_REPORT) $(HANDOFF_STA) $(HANDOFF_SCRIPTS)/model_check.tcl \
+	        > $(HANDOFF)/work/model_check_fault.log 2>&1; then \
+	    echo "FAIL  the model check passed the model without its map_clk arc"; exit 1; fi; \
+	misses=$$(grep -c 'MISS' $(MODEL_FAULT_REPORT)); \
+	others=$$(grep 'MISS' $(MODEL_FAULT_REPORT) | grep -v -c -E '^map_(data\[[0-9]+\]|valid)\s'); \
+	if [[ $$misses -ne 17 || $$others -ne 0 ]]; then \
+	    echo "FAIL  the model check failed the raw model, but not on the 17 map outputs alone"; \
+	    tail -3 $(HANDOFF)/work/model_check_fault.log; exit 1; fi; \
+	echo "PASS  the model check fails the 17 map outputs of the model without its map_clk arc"
 
 back-end: gds
 

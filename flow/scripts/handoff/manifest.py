@@ -48,6 +48,15 @@ def sram_corners():
     return corners, ", ".join(sorted(fast))
 
 
+def relative(path):
+    """A path under the working folder as relative to it, so that the manifest names no checkout."""
+    resolved = pathlib.Path(os.path.abspath(path))
+    try:
+        return str(resolved.relative_to(pathlib.Path.cwd()))
+    except ValueError:
+        return str(resolved)
+
+
 def views(stage, gds, sram_fast, ir_function, ir_shift):
     rows = [
         ("GDS", "dfp_chip.gds", f"{gds} (stream_gds.sh)", "-", "-", "-",
@@ -62,11 +71,19 @@ def views(stage, gds, sram_fast, ir_function, ir_shift):
         rows.append(("SPEF", f"spef/dfp_chip.{rc}.spef", stage, f"RC {rc}", "-", "-",
                      f"kit's nominal rules, capacitance x{scale}; " + SRAM_ABSTRACT))
     for corner, rc in CORNERS:
-        note = "write_timing_model, one corner a session, SDC without set_driving_cell, with its 5% derate"
+        note = ("write_timing_model, one corner a session, SDC without set_driving_cell; nominal delays: "
+                "the mode's 5% derate is not in the model (write_timing_model carries none), "
+                f"lib/model_check_{corner}.txt gives what it takes at each port; "
+                "map_clk's edge arcs to itself rewritten by liberty_fix.py as one combinational arc from cam_clk; "
+                "area is the die's; rst_n's bound is read from flat timing, not from the model")
         if corner.startswith("fast") and corner not in sram_fast:
             note += "; " + SRAM_FAST.format(corner=sram_fast)
         rows.append(("Liberty", f"lib/dfp_chip_{corner}.lib", stage, corner, "func",
                      f"spef/dfp_chip.{rc}.spef", note))
+        rows.append(("Liberty check", f"lib/model_check_{corner}.txt", stage, corner, "func",
+                     f"spef/dfp_chip.{rc}.spef",
+                     "worst setup and hold slack at each port: the model alone against flat timing, "
+                     "nominal and derated; tolerance 0.05 ns"))
     for mode in MODES:
         rows.append(("SDC", f"sdc/dfp_chip.{mode}.sdc", stage, "-", mode, "-",
                      f"flow/sdc/{mode}.sdc as read on the database, clocks propagated"))
@@ -94,10 +111,11 @@ def main():
     parser.add_argument("--ir-shift", required=True)
     arguments = parser.parse_args()
     handoff = pathlib.Path(arguments.handoff)
-    stage = f"{pathlib.Path(arguments.db).stem} ({arguments.db})"
+    stage = f"{pathlib.Path(arguments.db).stem} ({relative(arguments.db)})"
 
     corners, sram_fast = sram_corners()
-    rows = views(stage, arguments.gds, sram_fast, arguments.ir_function, arguments.ir_shift)
+    rows = views(stage, relative(arguments.gds), sram_fast, relative(arguments.ir_function),
+                 relative(arguments.ir_shift))
     missing = [row[1] for row in rows if not (handoff / row[1]).is_file() or (handoff / row[1]).stat().st_size == 0]
     for name in missing:
         print(f"MISS  {handoff / name}")

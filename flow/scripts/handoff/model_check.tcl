@@ -1,0 +1,215 @@
+# ------------------------------------------------------------------------------
+# model_check.tcl   The chip's Liberty model against flat timing, one corner
+# ------------------------------------------------------------------------------
+
+# The model alone, in the wrapper that timing_model.tcl wrote, under the same
+# function-mode constraints (board driving cell left out, as for the model;
+# the lines on internal pins left out, since the model has none). For every
+# port that is not a clock source, the worst setup and hold slack must match
+# the flat design's within the tolerance, and a port that the flat design
+# times must be timed through the model too.
+#
+# MODEL_CHECK_LIB takes another model file and MODEL_CHECK_REPORT another
+# report: the check's bad input is the model as write_timing_model wrote it,
+# before liberty_fix.py, whose forwarded clock has no arc from its master.
+
+set repo_root [file normalize [file join [file dirname [info script]] .. .. ..]]
+set corner    $::env(HANDOFF_CORNER)
+set handoff   $::env(HANDOFF_OUT)
+# The model keeps one delay for each arc, from tables over the output load,
+# so at the board's 10 pF it interpolates between index points, and at hold
+# it is no shorter than the path that setup takes. 0.05 ns covers both on
+# this design (worst 0.033 ns, slow corner, map bus hold) and is 0.6% of
+# the core period; model_check reports the worst of each with its sign.
+set tolerance 0.050
+
+# rst_n has only set_max_delay -ignore_clock_latency. The model can carry it
+# only as recovery arcs against the clocks, whose latency they subtract, so
+# through the model the bound reads that latency (2.6 ns slow) too loose.
+# Its flat figures are printed; the integration notes give them.
+set excluded [dict create rst_n "the reset's -ignore_clock_latency bound cannot be carried by a check arc"]
+
+set names {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C}
+if {![dict exists $names $corner]} {
+    error "unknown corner $corner"
+}
+set corner_name [dict get $names $corner]
+set work    [file join $handoff work]
+set model   [file join $handoff lib dfp_chip_$corner_name.lib]
+if {[info exists ::env(MODEL_CHECK_LIB)]} {
+    set model $::env(MODEL_CHECK_LIB)
+}
+set flat    [file join $work flat_ports.$corner.tsv]
+set derated [file join $work flat_ports_derated.$corner.tsv]
+set wrapper [file join $work model_top.v]
+set sdc     [file join $work func_no_driving_cell.$corner.sdc]
+foreach file [list $model $flat $derated $wrapper $sdc] {
+    if {![file readable $file]} {
+        error "cannot read $file"
+    }
+}
+
+read_liberty $model
+read_verilog $wrapper
+link_design dfp_chip_model_top
+
+set model_sdc [file join $work func_model_top.$corner.sdc]
+set source [open $sdc]
+set target [open $model_sdc w]
+set dropped 0
+foreach line [split [read $source] "\n"] {
+    if {[regexp {get_pins} $line]} {
+        incr dropped
+        continue
+    }
+    puts $target $line
+}
+close $source
+close $target
+set ::clock_tree_built 1
+read_sdc $model_sdc
+set_propagated_clock [all_clocks]
+# The model is nominal: timing_model.tcl explains why
+unset_timing_derate
+
+source [file join $repo_root flow scripts handoff port_slack.tcl]
+set timed [file join $work model_ports.$corner.tsv]
+write_port_slacks $timed
+
+# Again with the mode's derate on the model's delay arcs. This reaches the
+# arcs to outputs (cell delays) but not the setup and hold arcs of inputs,
+# so the outputs must then match the derated flat design too.
+set derate_lines 0
+set stream [open $sdc]
+foreach line [split [read $stream] "\n"] {
+    if {[regexp {^\s*set_timing_derate\s} $line]} {
+        eval $line
+        incr derate_lines
+    }
+}
+close $stream
+if {$derate_lines == 0} {
+    error "$sdc has no set_timing_derate line"
+}
+set timed_derated [file join $work model_ports_derated.$corner.tsv]
+write_port_slacks $timed_derated
+
+# ------------------------------------------------------------------------------
+# Compare
+# ------------------------------------------------------------------------------
+
+proc read_table {file} {
+    set table [dict create]
+    set stream [open $file]
+    gets $stream header
+    if {$header ne "port\tdirection\tsetup_ns\thold_ns"} {
+        error "$file: unexpected header '$header'"
+    }
+    while {[gets $stream line] >= 0} {
+        set fields [split $line "\t"]
+        if {[llength $fields] != 4} {
+            error "$file: cannot parse '$line'"
+        }
+        dict set table [lindex $fields 0] [lrange $fields 1 end]
+    }
+    close $stream
+    return $table
+}
+
+set flat_table    [read_table $flat]
+set derated_table [read_table $derated]
+set model_table   [read_table $timed]
+set model_derated [read_table $timed_derated]
+set report [file join $handoff lib model_check_$corner_name.txt]
+if {[info exists ::env(MODEL_CHECK_REPORT)]} {
+    set report $::env(MODEL_CHECK_REPORT)
+}
+set stream [open $report w]
+puts $stream "# Generated by flow/scripts/handoff/model_check.tcl"
+puts $stream "# [file tail $model] against flat timing, nominal (no derate) on both sides,"
+puts $stream "# tolerance $tolerance ns. The derated columns are the flat design with the"
+puts $stream "# function mode's 5% derate: what the model leaves out at each port. At"
+puts $stream "# outputs the model with the derate applied (model_derated) must match them."
+puts $stream "port\tsetup_flat\tsetup_model\tsetup_derated\tsetup_model_derated\thold_flat\thold_model\thold_derated\thold_model_derated\tresult"
+set misses 0
+set compared 0
+set worst [dict create setup 0.0 hold 0.0]
+set worst_port [dict create setup - hold -]
+set derate_share 0.0
+foreach port [lsort -dictionary [dict keys $flat_table]] {
+    lassign [dict get $flat_table $port] direction setup_flat hold_flat
+    lassign [dict get $derated_table $port] - setup_derated hold_derated
+    if {![dict exists $model_table $port]} {
+        puts $stream "$port\t$setup_flat\t-\t$setup_derated\t-\t$hold_flat\t-\t$hold_derated\t-\tMISS not a port of the model"
+        incr misses
+        continue
+    }
+    lassign [dict get $model_table $port] - setup_model hold_model
+    lassign [dict get $model_derated $port] - setup_model_derated hold_model_derated
+    set row "$port\t$setup_flat\t$setup_model\t$setup_derated\t$setup_model_derated\t$hold_flat\t$hold_model\t$hold_derated\t$hold_model_derated"
+    if {[dict exists $excluded $port]} {
+        puts $stream "$row\tEXCLUDED [dict get $excluded $port]"
+        continue
+    }
+    set result ok
+    foreach check {setup hold} {
+        set a [set ${check}_flat]
+        set b [set ${check}_model]
+        set c [set ${check}_derated]
+        if {$a eq "none" && $b eq "none"} {
+            continue
+        }
+        if {$a eq "none" || $b eq "none"} {
+            set result "MISS $check timed on one side only"
+            continue
+        }
+        incr compared
+        # Model minus flat: positive where the model is optimistic
+        set difference [expr {$b - $a}]
+        if {abs($difference) > abs([dict get $worst $check])} {
+            dict set worst $check $difference
+            dict set worst_port $check $port
+        }
+        if {abs($difference) > $tolerance && $result eq "ok"} {
+            set result [format "MISS %s differs by %+.4f ns" $check $difference]
+        }
+        if {$c ne "none" && $a - $c > $derate_share} {
+            set derate_share [expr {$a - $c}]
+        }
+        set d [set ${check}_model_derated]
+        if {$direction eq "output"} {
+            if {($c eq "none") != ($d eq "none")} {
+                set result "MISS $check with derate timed on one side only"
+            } elseif {$c ne "none"} {
+                incr compared
+                set difference [expr {$d - $c}]
+                if {abs($difference) > abs([dict get $worst $check])} {
+                    dict set worst $check $difference
+                    dict set worst_port $check "$port, derated"
+                }
+                if {abs($difference) > $tolerance && $result eq "ok"} {
+                    set result [format "MISS %s with derate differs by %+.4f ns" $check $difference]
+                }
+            }
+        }
+    }
+    if {$result ne "ok"} {
+        incr misses
+    }
+    puts $stream "$row\t$result"
+}
+close $stream
+
+set summary [format "%d ports (%d excluded), %d slacks compared; model minus flat at worst %+.4f ns setup (%s), %+.4f ns hold (%s); the derate takes up to %.4f ns" \
+                 [dict size $flat_table] [dict size $excluded] $compared \
+                 [dict get $worst setup] [dict get $worst_port setup] \
+                 [dict get $worst hold] [dict get $worst_port hold] $derate_share]
+if {$compared == 0} {
+    puts "FAIL  model $corner_name: no slack compared; see $report"
+    exit 1
+}
+if {$misses} {
+    puts "FAIL  model $corner_name: $misses ports off flat timing; $summary; see $report"
+    exit 1
+}
+puts "MODEL  $corner_name: $summary; within $tolerance ns"
