@@ -34,43 +34,43 @@ The first review found these faults.
      - ``spi_cs_n`` raised 20 ns after a write's last edge clears the held data before the core samples it, and the toggle's return makes a phantom request
      - ``spi_cs_n`` clears only the bit counter, shift register and command; the request toggle, held fields and acknowledge synchronizer are reset by ``rst_n`` alone
      - bench ``spi``: writes with ``spi_cs_n`` raised 20 ns after the last edge, clk_core phase stepped by 0.5 ns, exactly one access per transfer, registers and all 1,024 reference entries read back
-     - bench ``spi`` passes (run 03; again in the sign-off bench check of run 17)
+     - bench ``spi`` passes (run 03; again in the sign-off bench check of run 18)
    * - R2
      - high
      - an SPI reset released through an SCLK synchronizer ends only after two edges of the first transfer, losing its first bits
      - the SPI domain leaves reset directly on ``rst_n``, with 100 ns from release to the first ``spi_cs_n`` fall
      - bench ``spi`` and ``resets``: the first transfer after each reset is a write, read back
-     - bench ``spi`` and ``resets`` pass (run 03; again in run 17); the reset sweep's write 100 ns after every ``rst_n`` release, read back (``make reset-sweep``)
+     - bench ``spi`` and ``resets`` pass (run 03; again in run 18); the reset sweep's write 100 ns after every ``rst_n`` release, read back (``make reset-sweep``)
    * - R3
      - high
      - a line buffer is asked for a read and a write in one cycle at a line change, and a wrong turn count spreads down the frame
      - fixed slots on every single-port macro, writes on even and reads on odd cycles, one-word holding registers
      - bench ``edges``: line blanking swept from 1 to 40 camera cycles, maps against the model; assertion in the SRAM wrapper that no cycle carries two requests
-     - bench ``edges`` passes; assertion in every SRAM wrapper (run 03; again in run 17)
+     - bench ``edges`` passes; assertion in every SRAM wrapper (run 03; again in run 18)
    * - R4
      - medium
      - a line-to-line count fails at 100 MHz even for a perfect core
      - ``line_cycles`` is 1,024 plus the stall cycles of a line, from ``LINE_STALL``; throughput run at cam_clk 8 ns
      - bench ``throughput`` (cam_clk 8 ns, 124 cycles of blanking) prints ``FIGURE line_cycles``; a short line shows that a stall is counted
-     - bench ``throughput`` passes, ``line_cycles`` 1,024 (run 17, goal ``bench_line_cycles``); a short line gives ``LINE_STALL`` 92 (run 03)
+     - bench ``throughput`` passes, ``line_cycles`` 1,024 (run 18, goal ``bench_line_cycles``); a short line gives ``LINE_STALL`` 92 (run 03)
    * - R5
      - high
      - ``scan_en`` switching a stagger mux while its delayed input is high adds or clips a shift edge
      - the stagger select passes a latch open only while both mux inputs are low; ``scan_en`` launched from the falling edge
      - gate-level simulation with SDF at both corners of capture, shift and capture with ``scan_en`` moved across the low phase, one edge per period at every stagger output
-     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 17, ``scripts/stagger_gate_sim.sh``); ``scan_en`` itself is timed in shift and capture since run 17 (finding I2)
+     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 18, ``scripts/stagger_gate_sim.sh``); ``scan_en`` itself is timed in shift and capture since run 17 (finding I2)
    * - R6
      - high
      - a core soft reset alone replays 300 stale words, and the camera side overwrites unread words
      - either soft reset flushes both FIFOs by request and acknowledge; the camera drops pixels to the next frame start; ``map_valid`` low
      - bench ``soft_sweep``: each soft reset at its least length at points along a line, next frame against the model; FIFO assertions of no read when empty and no write when full
-     - bench ``soft_sweep`` passes (run 17); every cycle of each transfer between clocks is swept by ``make reset-sweep`` (finding I5): 159 of 159 steps pass
+     - bench ``soft_sweep`` passes (run 18); every cycle of each transfer between clocks is swept by ``make reset-sweep`` (finding I5): 159 of 159 steps pass
    * - R7
      - medium
      - a capture enable written during BIST lets the camera pointer move, ``BIST_EN`` may fall next to a camera write, and the reference is destroyed
      - capture-enable and soft-reset writes refused during BIST; start only with the camera idle and both FIFOs empty; ``REF_VALID`` cleared at the end
      - bench ``bist``: capture enable written during BIST with the camera streaming, a BIST abort; wrapper assertion on each port's enable around every ``BIST_EN`` change
-     - bench ``bist`` passes; wrapper and model assertions (run 03; again in run 17)
+     - bench ``bist`` passes; wrapper and model assertions (run 03; again in run 18)
    * - R8
      - high
      - BIST reads of the map FIFO cross into cam_clk with no synchronizer and no timing arc
@@ -82,7 +82,7 @@ The first review found these faults.
      - at 2.40 x 2.56 mm the south and east pad rows do not fit
      - a die of at least 2.48 x 2.64 mm
      - the floorplan stage places the pad ring; the floorplan check holds each side's pads and the core-to-pad gap
-     - floorplan check passes, die 2.487 x 2.651 mm (run 02, and in CI since); die area 6,593,040 um2 against the goal of 6,600,000 (run 17)
+     - floorplan check passes, die 2.487 x 2.651 mm (run 02, and in CI since); die area 6,593,037 um2 against the goal of 6,600,000 (run 18)
    * - R10
      - medium
      - a chain starting in a late stagger group fails ``scan_in`` hold by several ns
@@ -100,7 +100,7 @@ The first review found these faults.
      - the size check admits 96,000 logic cells against a 32,000-cell estimate
      - none: the locked figure is a ceiling on synthesis; the estimate is held by ``FIR_TAPS`` and the measured count is reported
      - the first synthesis's cell count per unit in the run records and the README
-     - per-unit counts in run 01 and the README; the synthesized count is unchanged in run 17 (40,406 cells at ``FIR_TAPS`` = 8)
+     - per-unit counts in run 01 and the README; the synthesized count is unchanged in run 18 (40,406 cells at ``FIR_TAPS`` = 8)
 
 2 Second review
 ===============
@@ -122,25 +122,25 @@ A second review of the plan found these cases.
      - with clk_core running at power-up and a stagger delay near half a period, the select latch never opens and may keep a group on the delayed clock in function
      - the delay chain's input is held low while ``test_mode`` is 0, so the latch opens in every low phase and selects the undelayed clock
      - unit bench ``clock_stagger_tb`` with a delay chain near half a period and random latch starts; func timing through the stagger cells
-     - unit bench passes (in CI), and fails on a copy without the gate; func setup through the stagger cells met in every run since run 10 (run 17: clk_core met at every corner)
+     - unit bench passes (in CI), and fails on a copy without the gate; func setup through the stagger cells met in every run since run 10 (run 18: clk_core met at every corner)
    * - S2
      - medium
      - the effect of a frame start on the unwrap, the window and the result count is undefined, so receivers of either reading drift by two rows a frame
      - a frame start disables the upper neighbour for line 0 and restarts the window and the decimation; a frame of H lines gives floor((H - 3) / 2) rows of 510 results
      - bench ``workload`` and ``edges`` with frames of 5 to 9 lines, against the model
-     - bench ``workload`` and ``edges`` pass (run 03; again in run 17)
+     - bench ``workload`` and ``edges`` pass (run 03; again in run 18)
    * - S3
      - high
      - a soft reset between the two beats of a result swaps refractive power and distortion at the receiver
      - ``map_output`` completes a started result before it acknowledges the flush
      - bench ``soft_sweep`` with the receiver's beat count kept across soft resets
-     - bench ``soft_sweep`` passes, 19 of 20 soft resets with a result on the bus (run 03; the run passes again in run 17)
+     - bench ``soft_sweep`` passes, 19 of 20 soft resets with a result on the bus (run 03; the run passes again in run 18)
    * - S4
      - high
      - BIST cannot start with ``cam_clk`` stopped: the camera acknowledge and the clock switch need cam_clk edges
      - a clk_core timer detects a stopped ``cam_clk``; BIST then skips the camera acknowledge and the switch clears its cam_clk side asynchronously
      - bench ``bist`` with ``cam_clk`` held low
-     - bench ``bist`` passes with ``cam_clk`` held low (run 03; again in run 17); unit bench ``clock_switch_tb`` passes (in CI)
+     - bench ``bist`` passes with ``cam_clk`` held low (run 03; again in run 18); unit bench ``clock_switch_tb`` passes (in CI)
    * - S5
      - medium
      - in BIST the forwarded ``map_clk`` would run at 115 MHz and upset the receiver's FPGA logic
@@ -170,25 +170,25 @@ weaknesses found behind its SIGNOFF PASS.
      - the post-route ECO's router reroutes clock trunk nets that no cell change touches, and the ECO puts the saved wires back
      - the trunk rule keeps twice the Metal5 width at the layer's own spacing: with doubled spacing the router, reading the routed trunk back, took its one-track jogs for spacing faults of the net with itself; the restore is gone
      - ``scripts/check_trunk_wires.py`` after the eco stage: every trunk net with unchanged cells covers the same metal and cuts; ``check-trunk-fault`` fails it on a trunk with a stub
-     - no trunk net changed in the ECO of runs 15, 16 and 17 (16 of 16 unchanged); run 14 rerouted ``trunk_root_0_net`` at three self-spacing faults; the check fails on the stub (run 17)
+     - no trunk net changed in the ECO of runs 15 to 18 (16 of 16 unchanged); run 14 rerouted ``trunk_root_0_net`` at three self-spacing faults; the check fails on the stub (run 18)
    * - I2
      - medium
      - ``scan_en`` is held by case analysis in every mode, so its network is never timed
      - shift and capture time it from the falling edge of clk_core, settled 6 ns before the rising edge; its tree is built from ``sg13g2_buf_4``, since the ``sg13g2_buf_1`` tree missed at the stagger latches
      - slack in shift and capture at every ``SCE``, clock gate test pin and stagger latch input, at the slow, typical and fast corners
-     - met at the slow, typical and fast corners (run 17): the latest stagger latch has 2.83 ns of borrow to spare at the slow corner, ``SCE`` at least 10 ns of setup slack; run 14 missed by 0.599 ns on the ``sg13g2_buf_1`` tree. The registers ``scan_en`` reaches are listed as clocked apart, and the own clock tree check holds the function mode's port registers
+     - met at the slow, typical and fast corners (run 18): the latest stagger latch has 2.83 ns of borrow to spare at the slow corner, ``SCE`` at least 10 ns of setup slack; run 14 missed by 0.599 ns on the ``sg13g2_buf_1`` tree. The registers ``scan_en`` reaches are listed as clocked apart, and the own clock tree check holds the function mode's port registers
    * - I3
      - low
      - clk_core insertion is measured from the pad cell's output
      - measured from the chip's port, input pad cell included
      - ``scripts/clock_tree_check.sh`` at the slow and fast corners against 3.5 ns
-     - met: 3.228 ns at the slow corner (pad cell 0.424 ns) and 1.383 ns at the fast corner (run 17)
+     - met: 3.228 ns at the slow corner (pad cell 0.424 ns) and 1.383 ns at the fast corner (run 18)
    * - I4
      - medium
      - five mutant survivors (18, 90, 97, 102, 104) have no better test
      - bench ``shift`` counts map beats across a shift started with a result line in the core (18); bench ``resets`` restarts a stopped cam_clk after a camera soft reset with frames on the third and fourth edge (104); 90, 97 and 102 are equivalent at the ports from reading, each with an assertion of its condition
      - the mutants check; bench ``resets`` asserts no map word from a frame cut by ``rst_n`` (90); ``fifo_tb`` asserts a pipeline clear of at least 7 cycles (102) and no FIFO head after its first cycle (97)
-     - mutants check passes, 30 of 30 and 17 of 20 (run 17); 18 and 104 caught; 90, 97 and 102 survive as equivalent from reading, not proved
+     - mutants check passes, 30 of 30 and 17 of 20 (run 18); 18 and 104 caught; 90, 97 and 102 survive as equivalent from reading, not proved
    * - I5
      - medium
      - the reset tests cover a few points of a line and of a crossing, not each cycle, and RTL random starts do not show a lost reset
@@ -206,23 +206,23 @@ weaknesses found behind its SIGNOFF PASS.
      - 877 DRC markers where the bond pads meet the I/O cells are not counted, and their cause is not known
      - none: the kit's pad cells carry their ``pad`` pin 3 um from their IOVSS bus, short of Pad.fR's 7 um exit length, and no bond-pad offset clears them without breaking Pad.gR
      - test layouts of every pad cell type with and without the bond pad through the kit's deck (run 14)
-     - cause recorded (run 14): 11, 8, 32, 9, 32 and 9 markers per pad cell type add up to 877; the kit's decks pass with the 877 markers inside the pad cells not counted (run 17)
+     - cause recorded (run 14): 11, 8, 32, 9, 32 and 9 markers per pad cell type add up to 877; the kit's decks pass with the 877 markers inside the pad cells not counted (every deck in run 17, the main decks in release run 18)
    * - I8
      - low
      - the core-side inputs of the output pads are not judged for antenna
      - none in the layout: the kit's pad layout ties 4.5 um2 of diffusion to ``c2p``, which its deck counts as a diode; the nets are held to the no-diode limits anyway
      - ``scripts/pad_input_antenna.py`` in the own checks: metal ratio under 200, cut ratio under 20 over 3.66 um2 of gate, the pad's own metal added; ``pad-antenna-fault`` fails it on three overloaded nets
-     - no diode needed; the own check passes, worst ratio 102.0 against 200 (run 17), and fails on its bad input
+     - no diode needed; the own check passes, worst ratio 102.0 against 200 (run 18), and fails on its bad input
    * - I9
      - low
      - no run record since run 02 shows a worst path, and nothing says what limits the margins
      - ``scripts/worst_paths.py`` reads the sign-off run's reports; each record gives the worst setup and hold path of each mode at the slow and fast corners
      - the run record
-     - runs 14 and 17 give them, from ``scripts/worst_paths.py``
+     - runs 14, 17 and 18 give them, from ``scripts/worst_paths.py``; run 18 at the typical corner too
    * - I10
      - low
      - the review table's status text is stale in places
      - every status names its latest run; R6 closes with I5's sweep
      - this table
-     - done (run 17)
+     - done (run 18)
 

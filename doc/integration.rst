@@ -136,6 +136,28 @@ lists each view with the stage, corner and mode that it comes from.
                                function and shift workloads
    ==========================  ====================================================================
 
+The timing model holds nominal delays. OpenSTA's model writer carries no
+derate into the arcs, so the function mode's 5% on-chip variation must be
+added at the board. ``set_timing_derate`` on the model reaches the arcs to
+the outputs, which then match the flat design's derated slack, but not the
+setup and hold arcs of the inputs. ``lib/model_check_*.txt`` gives the worst
+slack at every port on the flat design with and without the derate and
+through the model. In release run 18 the derate took up to 0.45 ns at the
+inputs at the slow corner, which the board's input budget must leave. ``map_clk`` is modelled
+as a combinational arc from ``cam_clk`` with its rise and fall insertion
+over the load, so a board analysis defines it as a generated clock of
+``cam_clk`` at the ``map_clk`` pin, as the function-mode SDC does. The
+bound on ``rst_n`` (8 ns from the pin to every reset flop, without clock
+latency) cannot be carried by a check arc, since the model's recovery arcs
+subtract the clock latency. Its figure comes from flat timing, in the same
+report (4.31 ns of slack at the slow corner with the derate, run 18).
+``make handoff`` compares the model with flat timing at every port and
+corner and fails beyond 0.05 ns. It also fails unless the model as first
+written, without its ``map_clk`` arc, misses at the 17 map outputs. In run
+18 the model read at most 0.015 ns more setup slack and 0.033 ns more hold
+slack than the flat design (slow corner, map bus), since it keeps one delay
+for each arc.
+
 Figures that rest on the SRAMs' abstracts (LEF, SPEF and IR over the
 macros), on the kit's fast SRAM view (characterized at -55 C against the
 chip's -40 C corner) or on its SRAM Liberty without leakage are marked as

@@ -185,3 +185,12 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0 router; kit-deck DRC passes
      - 52,712
      - 17_closure_signoff.rst
+   * - 18
+     - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone, hand-off views built: SIGNOFF PASS, ``record`` 20 of 20
+     - +0.661 (clk_core); 0.000 at the borrowing stagger latches, 2.83 to spare
+     - 0
+     - +0.030 (bist, fast)
+     - 0
+     - 0 router; kit-deck DRC passes
+     - 52,712
+     - 18_release_1_0.rst

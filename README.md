@@ -10,65 +10,98 @@ one pixel a cycle, with eight SRAM macros, in a 72-pad die.
 
 ![Routed chip](runs/layout_final.png)
 
-The routed chip (run 17): three rows of 512x64 macros, the logic bands between
-them, the clock trunks on the upper layers, and the pad ring.
+The routed chip in release run 18: three rows of 512x64 macros, the logic
+bands between them, the clock trunks on the upper layers, and the pad ring.
 
-**Status: SIGNOFF PASS (run 17).** `make signoff SIGNOFF_FLAGS=--record`
-ran in one piece from a fresh clone beside the project's checkout, with an
-empty build folder: RTL to a routed, density-filled GDS with seal ring, then
-the sign-off command, which ended `SIGNOFF PASS dfp: 29 passed; not applicable: frozen, rebuilt, levels,
-faults, record`, with every mode at the
-slow, typical and fast corners and `lock` judged, beside the shift-workload
-power and IR run, all of the project's own scripts, which passed, and the
-hand-off views. `runs/signoff.csv` is that run's recorded row, and
-`signoff/pending` is empty. Since run 13, `scan_en` is timed in shift and
-capture, the post-route ECO leaves the clock trunks alone at the cause, the
-insertion is measured from the port, and the resets are swept over every
-cycle of each transfer between clocks; runs 14 to 17 give the figures. What
-the run did not judge, and the weaknesses known, are under Open items. The
-RTL is frozen: later RTL changes need a reason from a report, a review or a
+## Release 1.0
+
+**Release 1.0 is commit `992eb9e`, signed off by run 18.** A fresh clone of
+that commit beside the project's checkout, with an empty build folder, ran
+`make signoff SIGNOFF_FLAGS=--release THREADS=8` in one piece (65 min): RTL
+to a routed, density-filled GDS with seal ring, the sign-off command under
+the release bars, the shift-workload power and IR run, all of the project's
+own scripts, and the hand-off views. The command ended
+
+    SIGNOFF PASS dfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with every mode at the slow, typical and fast corners, `lock` judged, and
+`record` comparing all 20 figures with the committed row in
+`runs/signoff.csv` (run 17's, which run 18 repeats). `signoff/pending` is
+empty. Every own script passed, and every bad input failed as it must.
+The record is `runs/18_release_1_0.rst`. Later commits change only
+documents, records and checks that do not enter the layout. The RTL is
+frozen, and later RTL changes need a reason from a report, a review or a
 failing test.
 
 ## Targets
 
-The table gives each target of the specification against the latest figure
-and the run that measured it. Run records are in `runs/`. Figures of run 17
-are from the sign-off command on the final database with extracted
-parasitics, or from the project's own scripts on that database.
+The table gives each target of the specification against the release run's
+figure. Run records are in `runs/`. Figures of run 18 are from the sign-off
+command on the final database with extracted parasitics, or from the
+project's own scripts on that database.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Throughput (`line_cycles`) | at most 1,056 | 1,024 | 11 (bench `workload`, `throughput`); goal `bench_line_cycles` passes in 17 |
-| Cells (logic, no pads or macros) | about 32,000 planned, 64,000 ceiling | 40,406 at `FIR_TAPS` = 8 (synthesis); 52,712 placed cells at the end | 01, 17 |
-| Die area (outline at RTL freeze) | at most 6,600,000 um2 | 6,593,040 um2 (2.487 x 2.651 mm) | 17 (goal `die_area_um2`) |
-| Setup, every mode, slow corner | met | met: clk_core +0.661 ns in func and bist; the stagger select latches borrow, 2.83 ns to spare (`scan_en`, shift and capture) | 17 |
-| Hold, every mode and corner | met | met: +0.030 ns worst (bist, fast corner) | 17 |
-| `scan_en` settling (6 ns before the rising edge) | met at every `SCE`, clock gate and stagger latch | 3.2 ns from the pin to the latest stagger latch (slow); `SCE` setup slack at least 10 ns | 17 |
-| clk_core insertion from the pin, pad cell included | at most 3.5 ns | 3.228 ns slow (pad 0.424 ns), 1.383 ns fast | 17 (`clock_tree_check.sh`) |
-| Skew in each domain and shift group | at most 0.6 ns | 0.38 ns in a domain (slow) | 17 (`clock_tree_check.sh`) |
-| Function-mode port registers | within 2% of the period or 300 ps of the mean | within 0.1 ns | 17 (`clock_tree_check.sh`) |
-| Clock pin slew | at most 150 ps (typical) | met | 17 |
-| Slew and load at every pin | the kit's and the macros' limits | met | 17 |
-| Flops on one shift edge | at most 30% | 23.6% | 17 (`shift_edges.tcl`) |
-| Scan chains | 6, lengths within 2% | 829 to 830 flops (0.12%), all shift intact | 17 (`scan_shift_sim.sh`) |
-| Stagger outputs with SDF (review R5) | one edge a period | every stagger output, every chain intact, both corners | 17 (`stagger_gate_sim.sh`) |
-| BIST on the final netlist (review R8) | map FIFO fault found at every cam_clk phase | 5 of 5 phases, clean run passes | 17 (`bist_gate_sim.sh`) |
-| Four-state reset simulation | no unknown output | none unknown | 17 (`reset_x_sim.sh`) |
+| Throughput (`line_cycles`) | at most 1,056 | 1,024 | 11 (bench `workload`, `throughput`); goal `bench_line_cycles` passes in 18 |
+| Cells (logic, no pads or macros) | about 32,000 planned, 64,000 ceiling | 40,406 at `FIR_TAPS` = 8 (synthesis); 52,712 placed cells at the end | 01, 18 |
+| Die area (outline at RTL freeze) | at most 6,600,000 um2 | 6,593,037 um2 (2.487 x 2.651 mm) | 18 (goal `die_area_um2`) |
+| Setup, every mode, slow corner | met | met: clk_core +0.661 ns in func and bist; the stagger select latches borrow, 2.83 ns to spare (`scan_en`, shift and capture) | 18 |
+| Hold, every mode and corner | met | met: +0.030 ns worst (bist, fast corner) | 18 |
+| `scan_en` settling (6 ns before the rising edge) | met at every `SCE`, clock gate and stagger latch | 3.2 ns from the pin to the latest stagger latch (slow); `SCE` setup slack at least 10 ns | 18 |
+| clk_core insertion from the pin, pad cell included | at most 3.5 ns | 3.228 ns slow (pad 0.424 ns), 1.383 ns fast | 18 (`clock_tree_check.sh`) |
+| Skew in each domain and shift group | at most 0.6 ns | 0.38 ns in a domain (slow) | 18 (`clock_tree_check.sh`) |
+| Function-mode port registers | within 2% of the period or 300 ps of the mean | within 0.1 ns | 18 (`clock_tree_check.sh`) |
+| Clock pin slew | at most 150 ps (typical) | met | 18 |
+| Slew and load at every pin | the kit's and the macros' limits | met | 18 |
+| Flops on one shift edge | at most 30% | 23.6% | 18 (`shift_edges.tcl`) |
+| Scan chains | 6, lengths within 2% | 829 to 830 flops (0.12%), all shift intact | 18 (`scan_shift_sim.sh`) |
+| Stagger outputs with SDF (review R5) | one edge a period | every stagger output, every chain intact, both corners | 18 (`stagger_gate_sim.sh`) |
+| BIST on the final netlist (review R8) | map FIFO fault found at every cam_clk phase | 5 of 5 phases, clean run passes | 18 (`bist_gate_sim.sh`) |
+| Four-state reset simulation | no unknown output | none unknown | 18 (`reset_x_sim.sh`) |
 | Resets at every cycle of each transfer between clocks | every step passes | 159 of 159 | `make reset-sweep` (in CI) |
-| Gate-level bench on the final netlist | passes from every start | 22 of 22 | 17 |
-| Hold-buffer area | under 8% of cell area | 2.02% | 17 (`hold_buffers.tcl`) |
-| Static IR drop, function | at most 1.6% | 0.29% (VDD), 0.22% (VSS) at 52.5 mW | 17 |
-| Static IR drop, shift | at most 1.6% | 0.16% (VDD), 0.15% (VSS) at 44.2 mW | 17 (`signoff/dfp_shift.toml`) |
-| Antenna at the output pads' inputs | metal ratio under 200, cuts under 20 | 102.0 worst | 17 (`pad_input_antenna.py`) |
-| Clock trunks through the ECO | unchanged | 16 of 16 | 17 (`check_trunk_wires.py`) |
-| Utilization at the floorplan | 53% | 53.2% (62.2% with the tree and repairs) | 02, 17 |
-| Bench on the RTL | every run passes | 16 of 16 items | 17 |
-| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20; survivors 90, 97 and 102, equivalent at the ports from reading | 17 |
-| Coverage (lines, branches) | 90% | 99.4%, 99.1% | 17 |
-| Synchronizers and crossings | clean | clean | 17 |
-| Routing, antennas, grid | clean | clean | 17 |
-| LVS | clean | clean | 17 |
-| DRC | clean | clean: the kit's decks pass; 877 recommended-rule markers inside the pad cells not counted (cause in run 14) | 17 |
+| Gate-level bench on the final netlist | passes from every start | 22 of 22 | 18 |
+| Hold-buffer area | under 8% of cell area | 2.02% | 18 (`hold_buffers.tcl`) |
+| Static IR drop, function | at most 1.6% | 0.29% (VDD), 0.22% (VSS) at 52.5 mW | 18 |
+| Static IR drop, shift | at most 1.6% | 0.16% (VDD), 0.15% (VSS) at 44.2 mW | 18 (`signoff/dfp_shift.toml`) |
+| Antenna at the output pads' inputs | metal ratio under 200, cuts under 20 | 102.0 worst | 18 (`pad_input_antenna.py`) |
+| Clock trunks through the ECO | unchanged | 16 of 16 | 18 (`check_trunk_wires.py`) |
+| Utilization at the floorplan | 53% | 53.2% (62.2% with the tree and repairs) | 02, 18 |
+| Bench on the RTL | every run passes | 16 of 16 items | 18 |
+| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20; survivors 90, 97 and 102, equivalent at the ports from reading | 18 |
+| Coverage (lines, branches) | 90% | 99.4%, 99.1% | 18 |
+| Synchronizers and crossings | clean | clean | 18 |
+| Routing, antennas, grid | clean | clean | 18 |
+| LVS | clean | clean | 18 |
+| DRC | clean | clean: the kit's main decks pass (a release runs no extra rules; they passed on the same layout in run 17); 877 recommended-rule markers inside the pad cells not counted (cause in run 14) | 18 |
+
+## Hand-off views
+
+`make handoff` builds the views from the final database into
+`build/handoff`, and `make signoff` runs it last. After `make signoff`
+it can be run again on its own (about a minute); `HANDOFF_DB`, `HANDOFF_GDS`
+and the run folders `HANDOFF_IR_FUNC` and `HANDOFF_IR_SHIFT` take another
+build's files. `MANIFEST.csv` lists each view with its stage, corner and
+mode, and marks the figures that rest on SRAM abstracts as estimates.
+Section 7 of the integration notes (`doc/integration.rst`) says how each
+view is meant to be used.
+
+| View | Contents |
+| --- | --- |
+| `dfp_chip.gds` | the tape-out stream, with seal ring and density fill |
+| `lef/dfp_chip.lef` | abstract with pins on the 72 bond pads and obstructions over the rest |
+| `lib/dfp_chip_{slow,typ,fast}_*.lib` | timing model in func mode at each corner, nominal delays, from the routed and extracted design |
+| `lib/model_check_*.txt` | every port's worst slack through the model against flat timing, with and without the derate |
+| `netlist/dfp_chip.v`, `dfp_chip.pg.v` | scan-inserted netlist, without and with supply pins |
+| `spef/dfp_chip.{max,nom,min}.spef` | parasitics of each RC corner, from the extraction that the flow's timing uses |
+| `sdc/dfp_chip.{func,bist,shift,capture}.sdc` | the constraints of each mode as the final timing applied them |
+| `scan/` | chains with their ordered flops, groups and lockup latches, the shift groups' edges, and the shift and capture procedure |
+| `pinout.csv` | every pad's number, side, order, centre, cell, port and function, checked against the table in `doc/interface.rst` |
+| `ir/` | power, worst drop per rail with its place, and a drop map, for the function and shift workloads |
+
+In release run 18 the model was within 0.033 ns of flat timing at every
+port and corner. It leaves out the 5% derate, which took up to 0.45 ns at
+the inputs (slow corner), and the `rst_n` bound, whose flat figure the check
+prints.
 
 ## Running
 
@@ -82,15 +115,18 @@ testbenches and the sign-off command's function checks on the RTL (`lock`,
 holds the placed design to the floorplan and scan targets
 (`scripts/check_floorplan.tcl`), runs that check once more on a bad copy of
 the placed database (a synchronizer's first stage rewired into a lockup
-latch, `tests/cases/sync_ahead_of_latch.tcl`) and expects it to fail, and
-runs `signoff run --early` on the placed database. Other targets:
+latch, `tests/cases/sync_ahead_of_latch.tcl`) and expects it to fail, checks
+the pad table against a copy with two scan inputs exchanged
+(`tests/cases/pinout_swapped.rst`), which must fail on those two pads, and
+runs `signoff run --early` on the placed database. It also sweeps the
+resets (`make reset-sweep`). Other targets:
 
 | Target | What it does |
 | --- | --- |
 | `make place` | synthesis, floorplan, scan replacement, power grid, placement, scan stitching |
 | `make gds` | clock trees, global and detailed routing, the post-route ECO, fill, GDS with seal ring and density fill |
-| `make signoff` | `make gds`, then the full sign-off run, the shift power and IR run and the own scripts side by side (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`), then the hand-off views |
-| `make handoff` | the hand-off views from the final database into `build/handoff` (section 7 of the integration notes) |
+| `make signoff` | `make gds`, then the full sign-off run, the shift power and IR run and the own scripts side by side (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars), then the hand-off views |
+| `make handoff` | the hand-off views from the final database into `build/handoff`, with the pinout and timing model checks and the model check's bad input (`handoff-model-fault`) |
 | `make handoff-ir-pictures` | the two drop maps into `runs/` |
 | `make reset-sweep` | every reset at every cycle of each transfer between clocks, from random starts, then the bad inputs, which must fail |
 | `make own-checks` | the project's own scripts on a database (`OWN_CHECK_DB=...`) |
@@ -148,37 +184,48 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `doc/` | specification, interface, data path arithmetic, design review |
 | `runs/` | run table and records |
 
-## Open items
+## Closed and open
 
-`signoff/pending` is empty after run 17. Open or not judged:
+Closed with release 1.0: the chip is signed off under the release bars
+(run 18), with `lock` and `record` judged and `signoff/pending` empty.
+The review findings of `doc/design_review.rst` each name the test or run
+that closed them. The post-route ECO leaves the clock trunks alone, and
+`scan_en` is timed in shift and capture (runs 14 to 17). Every reset is
+swept over every cycle of each transfer between clocks (`make
+reset-sweep`). The hand-off views are built and their timing model is
+checked against flat timing.
 
-- Not judged by the command in run 17, from its own notes: the insides of
-  the SRAMs and pad cells (black boxes in DRC and LVS; 877 recommended-rule
-  markers, Pad.fR, inside the pad cells, from the kit's pad cells against
-  its bond pad, as run 14 traced); equivalence with `scan_en` and
-  `test_mode` at 0 only; static IR with the pads' own current left out;
-  power without glitches. The output pads' inputs are held by the project's
-  own antenna check instead.
-- The `[[timing.offset]]` entry for the scan-enable registers is mode-blind,
-  so the command's port skew item no longer judges the function mode's
-  port registers; `clock_tree_check.sh` holds them instead.
+Open, or not judged by the command in run 18:
+
+- The insides of the SRAMs and pad cells are black boxes in DRC and LVS.
+  There are 877 recommended-rule markers (Pad.fR) inside the pad cells,
+  from the kit's pad cells against its bond pad, as run 14 traced. A
+  release runs the kit's main DRC decks only, and the extra rules last ran
+  in run 17, on the same layout.
+- Equivalence is proved with `scan_en` and `test_mode` at 0 only. Static
+  IR leaves out the pads' own current, and power has no glitches. The
+  output pads' inputs are held by the project's own antenna check.
+- The `[[timing.offset]]` entry for the scan-enable registers is
+  mode-blind, so the command's port skew item no longer judges the
+  function mode's port registers. `clock_tree_check.sh` holds them
+  instead.
 - The stagger select latches borrow, so the command's worst setup slack in
-  shift and capture reads 0.000 ns; `scripts/worst_paths.py` gives the
-  borrow to spare (2.83 ns at the slow corner in run 17).
+  shift and capture reads 0.000 ns. `scripts/worst_paths.py` gives the
+  borrow to spare (2.83 ns at the slow corner in run 18).
 - Mutants 90, 97 and 102 survive. Each is equivalent at the ports from
   reading the RTL, with a bench assertion of its condition (run 17's
-  record); no proof.
+  record). There is no proof.
 - The reset sweep covers one clock phase relation and the first transfer
-  of each kind; the BIST-end flush is not swept. In Verilator an
+  of each kind, and the BIST-end flush is not swept. In Verilator an
   asynchronous reset acts only on its edge, so the sweep runs the chip with
-  `rst_n` high for 2 us before its first reset, and the committed bench
-  fails its reset-low output check when started from random values
-  (`+verilator+rand+reset+2`), which no check runs.
-- The hand-off Liberty is written by OpenSTA with `area : N` lacking its
-  semicolon, which a strict reader may refuse; its arcs were not compared
-  with flat timing of the chip.
-- Release 1.0 has not been run: it needs a `--release` run against run
-  17's row.
+  `rst_n` high for 2 us before its first reset. The committed bench fails
+  its reset-low output check when started from random values
+  (`+verilator+rand+reset+2`), and no check runs it that way.
+- The hand-off timing model is nominal. OpenSTA's model writer carries no
+  derate, and `set_timing_derate` at the board reaches the output arcs but
+  not the input checks. The `rst_n` bound cannot be carried by a check
+  arc. The model keeps one delay for each arc, so at hold it is up to
+  0.033 ns optimistic on the map bus (slow corner, run 18).
 
 ## RTL freeze
 
