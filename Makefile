@@ -266,8 +266,10 @@ gds: final
 # ------------------------------------------------------------------------------
 
 # Every view comes from the final database, and the IR summaries from the
-# sign-off runs, so `make signoff` comes first. HANDOFF_DB, HANDOFF_GDS and
-# the run folders take another build's files. Each openroad session has one
+# sign-off runs. From a clean checkout `make handoff` builds the GDS and runs
+# the two power and IR runs itself, and after `make signoff` it reads that
+# run's. HANDOFF_DB, HANDOFF_GDS and the run folders take another build's
+# files, and the GDS is then not built here. Each openroad session has one
 # thread, and at most three run at once.
 HANDOFF          := build/handoff
 HANDOFF_LOGS     := $(HANDOFF)/logs
@@ -308,9 +310,19 @@ endef
 
 .PHONY: handoff handoff-ir handoff-ir-pictures handoff-pinout-fault handoff-model-fault
 
-handoff:
+handoff: $(if $(filter $(FINAL_ODB),$(HANDOFF_DB)),gds)
 	@test -f $(HANDOFF_DB) || { echo "FAIL  handoff: no database $(HANDOFF_DB)"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)
+	@if [[ ! -f $(HANDOFF_IR_FUNC)/report.json ]]; then \
+	    echo "IR  no sign-off run in $(HANDOFF_IR_FUNC): function power and IR run there"; \
+	    $(SIGNOFF) run signoff/dfp.toml -j $(THREADS) --only power,ir --out $(HANDOFF_IR_FUNC) \
+	        > $(HANDOFF_LOGS)/ir_function_run.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/ir_function_run.log; exit 1; }; \
+	fi
+	@if [[ ! -f $(HANDOFF_IR_SHIFT)/report.json ]]; then \
+	    echo "IR  no sign-off run in $(HANDOFF_IR_SHIFT): shift power and IR run there"; \
+	    $(SIGNOFF) run signoff/dfp_shift.toml -j $(THREADS) --only power,ir --out $(HANDOFF_IR_SHIFT) \
+	        > $(HANDOFF_LOGS)/ir_shift_run.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/ir_shift_run.log; exit 1; }; \
+	fi
 	$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py $(HANDOFF_GDS) $(HANDOFF)/dfp_chip.gds
 	$(HANDOFF_PYTHON) $(HANDOFF_SCRIPTS)/pinout.py --db $(HANDOFF_DB) --csv $(HANDOFF)/pinout.csv \
 	    > $(HANDOFF_LOGS)/pinout.log 2>&1 || { tail -3 $(HANDOFF_LOGS)/pinout.log; exit 1; }
