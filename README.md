@@ -77,10 +77,11 @@ project's own scripts on that database.
 ## Hand-off views
 
 `make handoff` builds the views from the final database into
-`build/handoff`, and `make signoff` runs it last. After `make signoff`
-it can be run again on its own (about a minute); `HANDOFF_DB`, `HANDOFF_GDS`
-and the run folders `HANDOFF_IR_FUNC` and `HANDOFF_IR_SHIFT` take another
-build's files. `MANIFEST.csv` lists each view with its stage, corner and
+`build/handoff`, and `make signoff` runs it last. From a clean checkout it
+builds the GDS first and runs the function and shift power and IR runs
+itself. After `make signoff` it reads that run's results and takes about a
+minute. `HANDOFF_DB`, `HANDOFF_GDS` and the run folders `HANDOFF_IR_FUNC`
+and `HANDOFF_IR_SHIFT` take another build's files. `MANIFEST.csv` lists each view with its stage, corner and
 mode, and marks the figures that rest on SRAM abstracts as estimates.
 Section 7 of the integration notes (`doc/integration.rst`) says how each
 view is meant to be used.
