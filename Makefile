@@ -41,7 +41,7 @@ mutants:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check unit reset-sweep mutants check-floorplan check-floorplan-fault handoff-pinout-fault early
+ci: model-check unit reset-sweep mutant-proofs mutants check-floorplan check-floorplan-fault handoff-pinout-fault early
 
 early: place
 	$(SIGNOFF) run signoff/dfp.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -411,6 +411,12 @@ unit:
 reset-sweep:
 	scripts/reset_sweep.sh
 	scripts/reset_sweep.sh --bad-input
+
+# Formal equivalence of the surviving mutants, their environment checks, and
+# the bad inputs, each of which must fail
+.PHONY: mutant-proofs
+mutant-proofs:
+	JOBS=3 scripts/mutant_proofs/run.sh
 
 # ------------------------------------------------------------------------------
 # Own sign-off scripts

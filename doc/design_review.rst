@@ -187,8 +187,8 @@ weaknesses found behind its SIGNOFF PASS.
      - medium
      - five mutant survivors (18, 90, 97, 102, 104) have no better test
      - bench ``shift`` counts map beats across a shift started with a result line in the core (18); bench ``resets`` restarts a stopped cam_clk after a camera soft reset with frames on the third and fourth edge (104); 90, 97 and 102 are equivalent at the ports from reading, each with an assertion of its condition
-     - the mutants check; bench ``resets`` asserts no map word from a frame cut by ``rst_n`` (90); ``fifo_tb`` asserts a pipeline clear of at least 7 cycles (102) and no FIFO head after its first cycle (97)
-     - mutants check passes, 30 of 30 and 17 of 20 (run 18); 18 and 104 caught; 90, 97 and 102 survive as equivalent from reading, not proved
+     - the mutants check; bench ``resets`` asserts no map word from a frame cut by ``rst_n`` (90); ``fifo_tb`` asserts a pipeline clear of at least 7 cycles (102) and no FIFO head after its first cycle (97); ``make mutant-proofs`` (in CI) proves 90, 97 and 102 equivalent to the original by k-induction, each from reset, and fails unless two caught mutants (95, 101) and each proof without its assumption give a counterexample
+     - mutants check passes, 30 of 30 and 17 of 20 (run 18); 18 and 104 caught. ``make mutant-proofs`` passes: 102 is equivalent at ``power_filter``, with its assumption (a clear lasts at least 2 cycles) proved by PDR on the clear's source (at least 7). 90 is equivalent at ``power_filter`` under an assumption that is not proved (after a reset no sample comes ahead of the first frame start unless a clear does). 97 is equivalent at ``carrier_mixer`` with ``pixel_fifo`` except for one extra ``line_end`` pulse in a flush's first cycle, which a second PDR proof shows invisible at ``control_regs``, its only reader; the BIST part of its clear assumption is not proved, and the three proofs are joined by reasoning. The SRAM is a stand-in with free read data
    * - I5
      - medium
      - the reset tests cover a few points of a line and of a crossing, not each cycle, and RTL random starts do not show a lost reset

@@ -67,7 +67,7 @@ project's own scripts on that database.
 | Clock trunks through the ECO | unchanged | 16 of 16 | 18 (`check_trunk_wires.py`) |
 | Utilization at the floorplan | 53% | 53.2% (62.2% with the tree and repairs) | 02, 18 |
 | Bench on the RTL | every run passes | 16 of 16 items | 18 |
-| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20; survivors 90, 97 and 102, equivalent at the ports from reading | 18 |
+| Mutants | 85% of all, 70% in control | 30 of 30, 17 of 20; survivors 90, 97 and 102 proved equivalent under stated assumptions (`make mutant-proofs`) | 18, CI |
 | Coverage (lines, branches) | 90% | 99.4%, 99.1% | 18 |
 | Synchronizers and crossings | clean | clean | 18 |
 | Routing, antennas, grid | clean | clean | 18 |
@@ -120,7 +120,8 @@ latch, `tests/cases/sync_ahead_of_latch.tcl`) and expects it to fail, checks
 the pad table against a copy with two scan inputs exchanged
 (`tests/cases/pinout_swapped.rst`), which must fail on those two pads, and
 runs `signoff run --early` on the placed database. It also sweeps the
-resets (`make reset-sweep`). Other targets:
+resets (`make reset-sweep`) and proves the surviving mutants equivalent
+(`make mutant-proofs`). Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -168,7 +169,8 @@ item excuses every core register, which shift staggers by design.
 
 The flow needs these installed tools: `signoff` (the project's sign-off
 command), OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with
-`read_slang`, Verilator 5, Icarus Verilog, KLayout, Python 3, GNU Make, and
+`read_slang`, SymbiYosys with Yices, Verilator 5, Icarus Verilog, KLayout,
+Python 3, GNU Make, patch, and
 the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 
 ## Layout of the repository
@@ -213,9 +215,14 @@ Open, or not judged by the command in run 18:
 - The stagger select latches borrow, so the command's worst setup slack in
   shift and capture reads 0.000 ns. `scripts/worst_paths.py` gives the
   borrow to spare (2.83 ns at the slow corner in run 18).
-- Mutants 90, 97 and 102 survive. Each is equivalent at the ports from
-  reading the RTL, with a bench assertion of its condition (run 17's
-  record). There is no proof.
+- Mutants 90, 97 and 102 survive. `make mutant-proofs` proves each
+  equivalent to the original by k-induction at its unit, but two of the
+  assumptions are not proved: for 90, that no sample comes ahead of the
+  first frame start after a reset unless a clear does, and for 97, the
+  BIST part of its clear assumption. Mutant 97 differs at its unit by one
+  `line_end` pulse, which a second proof shows invisible at its reader, and
+  the proofs are joined by reasoning. The SRAMs are stand-ins with free read
+  data (section I4 of `doc/design_review.rst`).
 - The reset sweep covers one clock phase relation and the first transfer
   of each kind, and the BIST-end flush is not swept. In Verilator an
   asynchronous reset acts only on its edge, so the sweep runs the chip with
