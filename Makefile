@@ -412,6 +412,10 @@ reset-sweep:
 	scripts/reset_sweep.sh
 	scripts/reset_sweep.sh --bad-input
 
+.PHONY: reset-sweep-phases
+reset-sweep-phases:
+	scripts/reset_sweep.sh --phases
+
 # Formal equivalence of the surviving mutants, their environment checks, and
 # the bad inputs, each of which must fail
 .PHONY: mutant-proofs

@@ -64,7 +64,7 @@ The first review found these faults.
      - a core soft reset alone replays 300 stale words, and the camera side overwrites unread words
      - either soft reset flushes both FIFOs by request and acknowledge; the camera drops pixels to the next frame start; ``map_valid`` low
      - bench ``soft_sweep``: each soft reset at its least length at points along a line, next frame against the model; FIFO assertions of no read when empty and no write when full
-     - bench ``soft_sweep`` passes (run 18); every cycle of each transfer between clocks is swept by ``make reset-sweep`` (finding I5): 159 of 159 steps pass
+     - bench ``soft_sweep`` passes (run 18); every cycle of each transfer between clocks is swept by ``make reset-sweep`` (finding I5): 244 of 244 steps pass
    * - R7
      - medium
      - a capture enable written during BIST lets the camera pointer move, ``BIST_EN`` may fall next to a camera write, and the reference is destroyed
@@ -193,8 +193,8 @@ weaknesses found behind its SIGNOFF PASS.
      - medium
      - the reset tests cover a few points of a line and of a crossing, not each cycle, and RTL random starts do not show a lost reset
      - ``make reset-sweep``: from random starts, ``rst_n``, the soft resets and ``spi_cs_n`` at every cycle of each transfer between clocks, each followed by an access in the first cycle after the reset and a checked frame or read-back
-     - ``scripts/reset_sweep.sh``, 159 steps over the SPI request and acknowledge, the pixel and map FIFO pointer updates, the flush request, acknowledge and release, and the BIST clock hand-over and back; ``--bad-input`` must fail four faulty steps
-     - 159 of 159 steps pass and the four faulty steps fail (in ``make ci``); one clock phase relation and the first transfer of each kind only
+     - ``scripts/reset_sweep.sh``, 244 steps over the SPI request and acknowledge, the pixel and map FIFO pointer updates, the flush request, acknowledge and release, the BIST clock hand-over and back, and the end of a whole BIST run with its flush; ``--bad-input`` must fail six faulty steps; ``--phases`` runs every family again at three further phase relations of cam_clk and spi_sclk to clk_core
+     - 244 of 244 steps pass and the six faulty steps fail (in ``make ci``); 753 of 753 pass at the further phases (``make reset-sweep-phases``). Random start seed 390 first failed a memory model's ``B_BIST_EN`` check at the first edge after the first reset: the sample it compared was a read taken 1 ns before ``rst_n`` fell, from the random state with BIST enabled, which the design cannot reach since BIST starts only with both FIFOs empty (R7). The models now judge no sample taken before the first reset, and seed 390 passes. First transfer of each kind only
    * - I6
      - low
      - a flush corner found by the FIFO unit bench is listed nowhere

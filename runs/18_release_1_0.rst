@@ -179,6 +179,17 @@ gives the derate's share at each port. ``rst_n``, whose only constraint
 ignores clock latency, is excluded from the comparison, with its flat
 figure printed.
 
+``make handoff`` from a clean checkout
+======================================
+
+After the release, ``make handoff`` was made to build the GDS and run the
+function and shift power and IR runs itself when no sign-off run is there.
+A fresh clone of commit ``0063796`` with an empty build folder then ran
+``make handoff THREADS=8`` alone, in 59 min. Every view was built, with
+the same lines as above (the model figures, the 17 map outputs of the bad
+input, 52.52 mW and 44.15 mW with the same drops), and the manifest listed
+25 views.
+
 Not judged, or left
 ===================
 

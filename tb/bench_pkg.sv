@@ -160,6 +160,11 @@ package bench_pkg;
     bit macro_checks = 0;
     int model_errors = 0;
 
+    // Set when rst_n is first asserted. A model compares no pin against a
+    // sample taken before it, since a random start can hold states that no
+    // input reaches (a port read in flight with BIST enabled).
+    bit reset_asserted = 0;
+
     // ------------------------------------------------------------------------
     // Case vectors
     // ------------------------------------------------------------------------

@@ -229,6 +229,7 @@ module dfp_tb;
     task automatic assert_reset();
         receiver.discard();
         rst_n = 1'b0;
+        reset_asserted = 1;
     endtask
 
     task automatic release_reset();

@@ -117,6 +117,24 @@ module reset_sweep_tb;
     localparam longint CORE_PERIOD_PS = 8695;
     localparam longint CAM_PERIOD_PS  = 10000;
     localparam longint PHASE_REPEAT_PS = 17390000;
+    localparam longint SPI_PERIOD_PS   = 40000;
+
+    // Phase against clk_core, as a fraction of the clock's own period
+    // (+cam_phase, +spi_phase). cam_clk is delayed by it from time 0 and at
+    // every realignment. Every SPI transfer starts that much later, except
+    // those timed to the interface limit or to a core edge.
+    function automatic longint phase_shift_ps(input string name, input longint period_ps);
+        real fraction;
+
+        fraction = 0.0;
+        void'($value$plusargs({name, "=%f"}, fraction));
+        if (fraction < 0.0 || fraction >= 1.0)
+            return -1;
+        return longint'(fraction * real'(period_ps));
+    endfunction
+
+    longint cam_shift_ps = 0;
+    longint spi_shift_ps = 0;
 
     initial begin
         forever begin
@@ -131,6 +149,10 @@ module reset_sweep_tb;
     bit cam_parked = 0;
 
     initial begin
+        cam_shift_ps = phase_shift_ps("cam_phase", CAM_PERIOD_PS);
+        spi_shift_ps = phase_shift_ps("spi_phase", SPI_PERIOD_PS);
+        if (cam_shift_ps > 0)
+            #(real'(cam_shift_ps) / 1000.0);
         forever begin
             if (!cam_enable) begin
                 cam_parked = 1;
@@ -181,7 +203,7 @@ module reset_sweep_tb;
     task automatic align_cam_clock(input real offset_ns);
         stop_cam_clock();
         @(posedge clk_core);
-        #(offset_ns);
+        #(offset_ns + real'(cam_shift_ps) / 1000.0);
         cam_enable = 1;
     endtask
 
@@ -205,6 +227,8 @@ module reset_sweep_tb;
     wire       probe_clock_request    = dut.u_core.bist_clock_request;
     wire       probe_clock_ready      = dut.u_core.bist_clock_ready;
     wire       probe_enable_seen      = dut.u_core.u_clock_reset.u_bist_switch.camera_enable_seen;
+    wire       probe_bist_busy        = dut.u_core.bist_busy;
+    wire       probe_bist_aborted     = dut.u_core.bist_aborted;
     wire       probe_core_soft        = dut.u_core.u_regs.core_soft_reset;
     wire       probe_camera_soft      = dut.u_core.u_regs.camera_soft_reset;
     wire       probe_camera_root      = dut.u_core.camera_clock;
@@ -232,6 +256,7 @@ module reset_sweep_tb;
     // Every transfer runs in the one engine below, so that each caller
     // compiles to a few lines
     bit          spi_request   = 0;
+    bit          spi_on_time   = 0;
     bit          spi_read      = 0;
     logic [6:0]  spi_address   = '0;
     logic [31:0] spi_words [$];
@@ -240,9 +265,10 @@ module reset_sweep_tb;
     event        spi_done;
 
     task automatic spi_transfer(input bit read, input logic [6:0] address, input logic [31:0] words [$],
-                                input int count, output logic [31:0] replies [$]);
+                                input int count, output logic [31:0] replies [$], input bit on_time = 0);
         while (spi_request || spi_busy)
             #(1.0);
+        spi_on_time = on_time;
         spi_read    = read;
         spi_address = address;
         spi_words   = words;
@@ -279,6 +305,8 @@ module reset_sweep_tb;
                 #(spi_deselected_at + SPI_PERIOD_NS - $realtime);
             if (spi_earliest > $realtime)
                 #(spi_earliest - $realtime);
+            if (spi_shift_ps > 0 && !spi_on_time)
+                #(real'(spi_shift_ps) / 1000.0);
 
             spi_cs_n = 1'b0;
             spi_mosi = mosi_bits[0];
@@ -321,10 +349,10 @@ module reset_sweep_tb;
         end
     end
 
-    task automatic write_reg(input logic [6:0] address, input logic [31:0] data);
+    task automatic write_reg(input logic [6:0] address, input logic [31:0] data, input bit on_time = 0);
         logic [31:0] replies [$];
 
-        spi_transfer(1'b0, address, '{data}, 1, replies);
+        spi_transfer(1'b0, address, '{data}, 1, replies, on_time);
     endtask
 
     task automatic read_reg(input logic [6:0] address, output logic [31:0] data);
@@ -373,7 +401,7 @@ module reset_sweep_tb;
         if (start_ps < now_ps() || real'(start_ps) / 1000.0 < spi_deselected_at + SPI_PERIOD_NS)
             error($sformatf("a write landing at %0d ps had to start in the past", edge_ps));
         wait_until_ps(start_ps);
-        write_reg(address, data);
+        write_reg(address, data, 1'b1);
     endtask
 
     // ------------------------------------------------------------------------
@@ -466,6 +494,7 @@ module reset_sweep_tb;
     task automatic pulse_reset();
         receiver.discard();
         rst_n = 1'b0;
+        reset_asserted = 1;
         #(RESET_LENGTH_NS);
         rst_n = 1'b1;
         receiver.enabled = 1;
@@ -487,7 +516,7 @@ module reset_sweep_tb;
         if (early_access && stage != "power-up")
             wait (!spi_busy);
         else
-            write_reg(REG_CARRIER_FREQ, value);
+            write_reg(REG_CARRIER_FREQ, value, 1'b1);
         spi_earliest = 0;
         expect_reg(REG_CARRIER_FREQ, value, "first write after rst_n", 32'h00FF_FFFF);
     endtask
@@ -573,6 +602,9 @@ module reset_sweep_tb;
         bit done;
 
         watch_ended = 0;
+        fork
+            note_start_phase(clocks);
+        join_none
         forever begin
             if (clocks == CORE_AND_SPI)
                 @(posedge clk_core or posedge spi_sclk);
@@ -586,7 +618,8 @@ module reset_sweep_tb;
                 3:       done = probe_ack_seen;
                 4:       done = !probe_flush_busy;
                 5:       done = probe_clock_ready;
-                default: done = probe_enable_seen;
+                6:       done = probe_enable_seen;
+                default: done = probe_enable_seen && !probe_flush_busy && !probe_bist_busy;
             endcase
             if (done && rst_n && !ending)
                 watch_ended = 1;
@@ -600,6 +633,27 @@ module reset_sweep_tb;
     localparam int ENDS_FLUSH_IDLE       = 4;
     localparam int ENDS_CORE_CLOCK       = 5;
     localparam int ENDS_CAMERA_CLOCK     = 6;
+    localparam int ENDS_BIST_FLUSHED     = 7;
+
+    // Last rising edge of each clock ahead of the transfer's start, which
+    // shows the phase relation that the step ran at
+    longint core_rise_ps = 0;
+    longint cam_rise_ps  = 0;
+    longint sclk_rise_ps = 0;
+
+    always @(posedge clk_core) core_rise_ps = now_ps();
+    always @(posedge cam_clk)  cam_rise_ps  = now_ps();
+    always @(posedge spi_sclk) sclk_rise_ps = now_ps();
+
+    task automatic note_start_phase(input int clocks);
+        longint start_ps;
+
+        start_ps = now_ps();
+        #(0.001);
+        note($sformatf("PHASE at the start: clk_core rose %0d ps ago, %s %0d ps ago", start_ps - core_rise_ps,
+                       clocks == CORE_AND_SPI ? "spi_sclk" : "cam_clk",
+                       start_ps - (clocks == CORE_AND_SPI ? sclk_rise_ps : cam_rise_ps)));
+    endtask
 
     function automatic void classify(bit ended, int index);
         status = ended ? "beyond" : "inflight";
@@ -687,7 +741,7 @@ module reset_sweep_tb;
             wait (!spi_busy);
             spi_cut = 0;
             fork
-                write_reg(REG_CARRIER_FREQ, vectors.config_word[0]);
+                write_reg(REG_CARRIER_FREQ, vectors.config_word[0], 1'b1);
             join_none
             #(SPI_PERIOD_NS);
             rst_n = 1'b1;
@@ -789,6 +843,9 @@ module reset_sweep_tb;
         join_none
         @(probe_request);
         @(negedge spi_sclk);
+        fork
+            note_start_phase(CORE_AND_SPI);
+        join_none
         wait_instants(step, CORE_ONLY);
         classify(probe_acknowledge == probe_request, step);
         if (skip_reset)
@@ -1006,29 +1063,121 @@ module reset_sweep_tb;
         join_none
         chip_reset_at(step, CORE_AND_CAMERA, release_time);
         recover_registers(release_time);
+        bist_after_reset("rst_n");
+    endtask
 
-        // The camera root runs on cam_clk again, and a whole BIST passes
-        stage = $sformatf("%s step %0d BIST after rst_n", family, step);
-        check_camera_root("after rst_n");
+    // The camera root runs on cam_clk again, and a whole BIST passes
+    task automatic bist_after_reset(input string what);
+        stage = $sformatf("%s step %0d BIST after %s", family, step, what);
+        check_camera_root({"after ", what});
         write_reg(REG_BIST_CONTROL, BIST_START);
-        wait_status(BIST_DONE, 1'b1, BIST_TIMEOUT_CYCLES * CORE_PERIOD_NS, "BIST after rst_n");
-        expect_reg(REG_BIST_RESULT, 0, "BIST_RESULT after rst_n");
+        wait_status(BIST_DONE, 1'b1, BIST_TIMEOUT_CYCLES * CORE_PERIOD_NS, {"BIST after ", what});
+        expect_reg(REG_BIST_RESULT, 0, {"BIST_RESULT after ", what});
         expect_reg(REG_ERRORS, 0, "ERRORS after BIST");
         check_camera_root("after BIST");
     endtask
 
-    // Every rising edge of the camera root must come with one of cam_clk
-    int      root_edges  = 0;
-    int      root_strays = 0;
-    realtime cam_rise    = 0;
+    // ------------------------------------------------------------------------
+    // BIST end
+    // ------------------------------------------------------------------------
 
-    always @(posedge cam_clk)
-        cam_rise = $realtime;
+    // rst_n: from the clock request falling at the end of a whole run until
+    // the core sees the camera enable and the flush that follows is idle.
+    // A frame after the reset shows that both FIFOs came out empty.
+    task automatic sweep_bist_end();
+        realtime release_time;
+
+        fork
+            write_reg(REG_BIST_CONTROL, BIST_START);
+        join_none
+        @(posedge probe_clock_request);
+        @(negedge probe_clock_request);
+        if (probe_bist_aborted)
+            error("the BIST ahead of the hit was aborted");
+        fork
+            watch(CORE_AND_CAMERA, ENDS_BIST_FLUSHED, '0);
+        join_none
+        chip_reset_at(step, CORE_AND_CAMERA, release_time);
+        recover_registers(release_time);
+        bist_after_reset("rst_n");
+        frame_setup();
+    endtask
+
+    // Soft resets: the hand-over itself cannot be hit, because CONTROL is
+    // refused until the engine is idle, at the core edge after the flush
+    // starts. Step n lands at core edge n + 1 of the flush. A first run
+    // gives the flush's start, and the swept run is started a whole number
+    // of phase periods later, so both runs see the same edges.
+    task automatic sweep_bist_soft_reset(input logic [31:0] bits);
+        longint start_ps;
+        longint flush_delay_ps;
+        longint shift_ps;
+        longint landing_ps;
+
+        stage = "BIST ahead of the sweep";
+        start_ps = core_edge_after(now_ps() + 2000000);
+        write_landing(REG_BIST_CONTROL, BIST_START, start_ps);
+        @(posedge probe_flush_busy);
+        flush_delay_ps = now_ps() - start_ps;
+        wait_status(BIST_DONE, 1'b1, BIST_TIMEOUT_CYCLES * CORE_PERIOD_NS, "BIST ahead of the sweep");
+        wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, "flush after the BIST ahead of the sweep");
+        expect_reg(REG_BIST_RESULT, 0, "BIST_RESULT ahead of the sweep");
+        note($sformatf("BIST started at %0d ps, its flush %0d ps later", start_ps, flush_delay_ps));
+
+        stage = $sformatf("%s step %0d", family, step);
+        shift_ps = PHASE_REPEAT_PS;
+        while (start_ps + shift_ps < now_ps() + 2000000)
+            shift_ps += PHASE_REPEAT_PS;
+        write_landing(REG_BIST_CONTROL, BIST_START, start_ps + shift_ps);
+        landing_ps = start_ps + shift_ps + flush_delay_ps + longint'(step + 1) * CORE_PERIOD_PS;
+        fork
+            write_landing(REG_CONTROL, skip_reset ? 32'h0 : bits, landing_ps);
+        join_none
+
+        @(posedge probe_flush_busy);
+        if (now_ps() != start_ps + shift_ps + flush_delay_ps)
+            error($sformatf("the flush started at %0d ps, in the first run at the same phase at %0d ps",
+                            now_ps(), start_ps + shift_ps + flush_delay_ps));
+        fork
+            watch(CORE_AND_CAMERA, ENDS_FLUSH_IDLE, '0);
+        join_none
+        repeat (step + 1)
+            @(posedge clk_core);
+        #(0.002);
+        if (now_ps() - 2 != landing_ps)
+            error($sformatf("core edge %0d of the flush came at %0d ps, expected at %0d ps", step + 1,
+                            now_ps() - 2, landing_ps));
+        if (!skip_reset && soft_rise_ps != landing_ps)
+            error($sformatf("the soft reset took effect at %0d ps, aimed at the core edge at %0d ps",
+                            soft_rise_ps, landing_ps));
+        classify(watch_ended, step + 1);
+        wait (!spi_busy);
+
+        // The flush is held while the bits are set, and ends once they clear
+        stage = $sformatf("%s step %0d after the soft reset", family, step);
+        expect_reg(REG_CONTROL, bits, "CONTROL with the soft reset set");
+        expect_reg(REG_STATUS, 32'h1 << FLUSH_BUSY, "FLUSH_BUSY with the soft reset set",
+                   32'h1 << FLUSH_BUSY);
+        write_reg(REG_CONTROL, 0);
+        wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, "flush after the soft reset");
+        expect_reg(REG_STATUS, 32'h1 << BIST_DONE, "STATUS after the soft reset",
+                   32'h1 << BIST_BUSY | 32'h1 << BIST_DONE | 32'h1 << BIST_ABORTED | 32'h1 << FLUSH_BUSY);
+        expect_reg(REG_BIST_RESULT, 0, "BIST_RESULT after the soft reset");
+        check_camera_root("after the soft reset");
+        frame_setup();
+    endtask
+
+    // Every rising edge of the camera root must come with one of cam_clk.
+    // The times are compared in whole picoseconds, because a cam_clk phase
+    // that is not a whole number of nanoseconds leaves the real times a
+    // rounding apart.
+    int root_edges  = 0;
+    int root_strays = 0;
 
     always @(posedge probe_camera_root) begin
         #(0.001);
         root_edges++;
-        if ($realtime - 0.001 != cam_rise)
+        if (now_ps() - 1 != cam_rise_ps)
             root_strays++;
     end
 
@@ -1078,7 +1227,13 @@ module reset_sweep_tb;
             error({"unknown +inject=", inject});
             finish_run();
         end
+        if (phase_shift_ps("cam_phase", CAM_PERIOD_PS) < 0 || phase_shift_ps("spi_phase", SPI_PERIOD_PS) < 0) begin
+            error("+cam_phase and +spi_phase take a fraction of the period, from 0 up to 1");
+            finish_run();
+        end
         note($sformatf("%s step %0d%s", family, step, inject != "" ? {", bad input ", inject} : ""));
+        note($sformatf("cam_clk shifted by %0d ps and SPI transfers by %0d ps against clk_core",
+                       phase_shift_ps("cam_phase", CAM_PERIOD_PS), phase_shift_ps("spi_phase", SPI_PERIOD_PS)));
 
         // Random start, then rst_n at its least length and the first access
         // the interface allows after it.
@@ -1119,6 +1274,10 @@ module reset_sweep_tb;
             "flush_rst":       run = 14;
             "release_rst":     run = 15;
             "flush_all":       run = 16;
+            "bist_end_rst":    run = 17;
+            "bist_end_core":   run = 18;
+            "bist_end_camera": run = 19;
+            "bist_end_both":   run = 20;
             default: begin
                 error({"unknown +family=", family});
                 finish_run();
@@ -1158,5 +1317,9 @@ module reset_sweep_tb;
     initial begin wait (run == 14); frame_setup(); sweep_flush(1'b0, 1'b0);                  finish_run(); end
     initial begin wait (run == 15); frame_setup(); sweep_flush(1'b1, 1'b0);                  finish_run(); end
     initial begin wait (run == 16); frame_setup(); sweep_flush(1'b0, 1'b1);                  finish_run(); end
+    initial begin wait (run == 17); sweep_bist_end();                                        finish_run(); end
+    initial begin wait (run == 18); sweep_bist_soft_reset(CORE_RESET);                       finish_run(); end
+    initial begin wait (run == 19); sweep_bist_soft_reset(CAMERA_RESET);                     finish_run(); end
+    initial begin wait (run == 20); sweep_bist_soft_reset(CORE_RESET | CAMERA_RESET);        finish_run(); end
 
 endmodule

@@ -118,7 +118,7 @@ module sram_model #(
         end
         a_bist_before   <= A_BIST_EN;
         a_enable_before <= A_MEN;
-        a_started       <= 1'b1;
+        a_started       <= bench_pkg::reset_asserted;
     end
 
     // ------------------------------------------------------------------------
@@ -166,7 +166,7 @@ module sram_model #(
             end
             b_bist_before   <= B_BIST_EN;
             b_enable_before <= B_MEN;
-            b_started       <= 1'b1;
+            b_started       <= bench_pkg::reset_asserted;
         end
     end
 

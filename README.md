@@ -58,7 +58,7 @@ project's own scripts on that database.
 | Stagger outputs with SDF (review R5) | one edge a period | every stagger output, every chain intact, both corners | 18 (`stagger_gate_sim.sh`) |
 | BIST on the final netlist (review R8) | map FIFO fault found at every cam_clk phase | 5 of 5 phases, clean run passes | 18 (`bist_gate_sim.sh`) |
 | Four-state reset simulation | no unknown output | none unknown | 18 (`reset_x_sim.sh`) |
-| Resets at every cycle of each transfer between clocks | every step passes | 159 of 159 | `make reset-sweep` (in CI) |
+| Resets at every cycle of each transfer between clocks | every step passes | 244 of 244 at the bench's phase, 753 of 753 at three more | `make reset-sweep` (in CI), `make reset-sweep-phases` |
 | Gate-level bench on the final netlist | passes from every start | 22 of 22 | 18 |
 | Hold-buffer area | under 8% of cell area | 2.02% | 18 (`hold_buffers.tcl`) |
 | Static IR drop, function | at most 1.6% | 0.29% (VDD), 0.22% (VSS) at 52.5 mW | 18 |
@@ -131,6 +131,8 @@ resets (`make reset-sweep`) and proves the surviving mutants equivalent
 | `make handoff` | the hand-off views from the final database into `build/handoff`, with the pinout and timing model checks and the model check's bad input (`handoff-model-fault`) |
 | `make handoff-ir-pictures` | the two drop maps into `runs/` |
 | `make reset-sweep` | every reset at every cycle of each transfer between clocks, from random starts, then the bad inputs, which must fail |
+| `make reset-sweep-phases` | the same sweep at three further phase relations of cam_clk and spi_sclk to clk_core (about 21 min, not in CI) |
+| `make mutant-proofs` | formal equivalence of the surviving mutants, their assumptions, and the bad inputs, which must give a counterexample |
 | `make own-checks` | the project's own scripts on a database (`OWN_CHECK_DB=...`) |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-floorplan-fault` | the floorplan and scan check on a bad input, expected to fail its synchronizer item |
@@ -223,12 +225,20 @@ Open, or not judged by the command in run 18:
   `line_end` pulse, which a second proof shows invisible at its reader, and
   the proofs are joined by reasoning. The SRAMs are stand-ins with free read
   data (section I4 of `doc/design_review.rst`).
-- The reset sweep covers one clock phase relation and the first transfer
-  of each kind, and the BIST-end flush is not swept. In Verilator an
-  asynchronous reset acts only on its edge, so the sweep runs the chip with
-  `rst_n` high for 2 us before its first reset. The committed bench fails
-  its reset-low output check when started from random values
-  (`+verilator+rand+reset+2`), and no check runs it that way.
+- The reset sweep covers the first transfer of each kind and the end of a
+  whole BIST run. `make reset-sweep` (in CI, 244 steps) runs at the bench's
+  own clock phase, and `make reset-sweep-phases` (753 steps, not in CI)
+  runs every family again at three further phase relations. For the pixel
+  and map families two of those phases start within 4 ps of each other at
+  the transfer itself, since the SPI timing moves the cycles ahead of it.
+  Soft resets at the end of BIST are swept only from the flush's second
+  clk_core edge, because CONTROL is refused while BIST is busy.
+- In Verilator an asynchronous reset acts only on its edge, so the sweep
+  runs the chip with `rst_n` high for 2 us before its first reset, and the
+  memory models judge no sample taken before the first reset. The
+  committed bench fails its reset-low output check when started from
+  random values (`+verilator+rand+reset+2`), and no check runs it that
+  way.
 - The hand-off timing model is nominal. OpenSTA's model writer carries no
   derate, and `set_timing_derate` at the board reaches the output arcs but
   not the input checks. The `rst_n` bound cannot be carried by a check
