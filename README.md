@@ -28,8 +28,12 @@ with every mode at the slow, typical and fast corners, `lock` judged, and
 `record` comparing all 20 figures with the committed row in
 `runs/signoff.csv` (run 17's, which run 18 repeats). `signoff/pending` is
 empty. Every own script passed, and every bad input failed as it must.
-The record is `runs/18_release_1_0.rst`. Later commits change only
-documents, records and checks that do not enter the layout. The RTL is
+The record is `runs/18_release_1_0.rst`. Later commits add checks,
+documents and records, and none of them enters the layout. One of them
+changes the testbench's memory models, which now judge no sample taken
+before the first reset. CI runs the command's `bench`, `mutants` and
+`coverage` checks on every commit, but `gatesim` has not run on the
+changed models since run 18. The RTL is
 frozen, and later RTL changes need a reason from a report, a review or a
 failing test.
 
