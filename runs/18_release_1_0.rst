@@ -190,6 +190,17 @@ the same lines as above (the model figures, the 17 map outputs of the bad
 input, 52.52 mW and 44.15 mW with the same drops), and the manifest listed
 25 views.
 
+Bench models after the release
+==============================
+
+The reset sweep's random start seed 390 later failed a memory model's
+``B_BIST_EN`` check on a sample from before the first reset (design
+review, I5), and the models now judge no sample taken before the first
+reset. The command's gate-level check ran again on this run's build with
+the changed models, in a clone of commit ``f200a3c``::
+
+   PASS  gatesim      22 of 22 items passed, 457 s
+
 Not judged, or left
 ===================
 

@@ -32,8 +32,8 @@ The record is `runs/18_release_1_0.rst`. Later commits add checks,
 documents and records, and none of them enters the layout. One of them
 changes the testbench's memory models, which now judge no sample taken
 before the first reset. CI runs the command's `bench`, `mutants` and
-`coverage` checks on every commit, but `gatesim` has not run on the
-changed models since run 18. The RTL is
+`coverage` checks on every commit, and `signoff run --only gatesim` on run
+18's build with the changed models passed 22 of 22 items. The RTL is
 frozen, and later RTL changes need a reason from a report, a review or a
 failing test.
 
