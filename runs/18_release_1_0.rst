@@ -197,7 +197,7 @@ The reset sweep's random start seed 390 later failed a memory model's
 ``B_BIST_EN`` check on a sample from before the first reset (design
 review, I5), and the models now judge no sample taken before the first
 reset. The command's gate-level check ran again on this run's build with
-the changed models, in a clone of commit ``f200a3c``::
+the changed models, in the release clone brought to commit ``b6ca53c``::
 
    PASS  gatesim      22 of 22 items passed, 457 s
 
