@@ -41,7 +41,8 @@ mutants:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check unit reset-sweep mutant-proofs mutants check-floorplan check-floorplan-fault handoff-pinout-fault early
+ci: model-check unit reset-sweep mutant-proofs mutants check-floorplan check-floorplan-fault handoff-pinout-fault early \
+    rev2-mutants rev2-early
 
 early: place
 	$(SIGNOFF) run signoff/dfp.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -51,29 +52,50 @@ early: place
 # ------------------------------------------------------------------------------
 
 # The command and the project's own scripts both run; either failing fails.
-# The three parts read only the final database and run side by side (the
-# main run with THREADS threads, the shift-workload power and IR run with
-# two); the second and third write their output to build/signoff_logs and
-# it is printed once all three have ended. The hand-off views are built
-# last, from the final database and the two runs' IR results.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
-# the main figures.
-SIGNOFF_FLAGS ?=
-SIGNOFF_LOGS  := build/signoff_logs
+# Each level's three parts read only its final database and run side by
+# side (the main run with THREADS threads, the shift-workload power and IR
+# run with two); the second and third write their output to
+# build/signoff_logs and it is printed once all three have ended. Release
+# 1.0 (dfp) is signed off first, then revision 2 (dfp_rev2), and the
+# hand-off views of both are built last. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv after a change that moves the main figures;
+# SIGNOFF_FLAGS_DFP and SIGNOFF_FLAGS_REV2 set one level's flags alone.
+SIGNOFF_FLAGS      ?=
+SIGNOFF_FLAGS_DFP  ?= $(SIGNOFF_FLAGS)
+SIGNOFF_FLAGS_REV2 ?= $(SIGNOFF_FLAGS)
+SIGNOFF_LOGS       := build/signoff_logs
 
-signoff: gds
+# Arguments: level, its flags, final database, chain file, scan port listing,
+# routed database for the trunk check's bad input
+define level_signoff
 	@mkdir -p $(SIGNOFF_LOGS); status=0; \
-	$(SIGNOFF) run signoff/dfp_shift.toml -j 2 --only power,ir --out build/signoff/dfp_shift \
-	    > $(SIGNOFF_LOGS)/dfp_shift.log 2>&1 & shift_pid=$$!; \
-	$(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(FINAL_ODB) \
-	    > $(SIGNOFF_LOGS)/own_checks.log 2>&1 & own_pid=$$!; \
-	$(SIGNOFF) run signoff/dfp.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	wait $$shift_pid || { status=1; echo "shift-workload power and IR run FAILED"; }; \
-	wait $$own_pid || { status=1; echo "own checks FAILED"; }; \
-	echo "=== shift-workload power and IR ($(SIGNOFF_LOGS)/dfp_shift.log)"; cat $(SIGNOFF_LOGS)/dfp_shift.log; \
-	echo "=== own checks ($(SIGNOFF_LOGS)/own_checks.log)"; cat $(SIGNOFF_LOGS)/own_checks.log; \
+	$(SIGNOFF) run signoff/$(1)_shift.toml -j 2 --only power,ir --out build/signoff/$(1)_shift \
+	    > $(SIGNOFF_LOGS)/$(1)_shift.log 2>&1 & shift_pid=$$!; \
+	$(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(3) OWN_CHAINS=$(4) OWN_PORTS=$(5) TRUNK_FAULT_DB=$(6) \
+	    OWN_CONFIG=signoff/$(1).toml \
+	    > $(SIGNOFF_LOGS)/$(1)_own_checks.log 2>&1 & own_pid=$$!; \
+	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(2) || status=1; \
+	wait $$shift_pid || { status=1; echo "$(1): shift-workload power and IR run FAILED"; }; \
+	wait $$own_pid || { status=1; echo "$(1): own checks FAILED"; }; \
+	echo "=== $(1): shift-workload power and IR ($(SIGNOFF_LOGS)/$(1)_shift.log)"; cat $(SIGNOFF_LOGS)/$(1)_shift.log; \
+	echo "=== $(1): own checks ($(SIGNOFF_LOGS)/$(1)_own_checks.log)"; cat $(SIGNOFF_LOGS)/$(1)_own_checks.log; \
+	exit $$status
+endef
+
+.PHONY: signoff-dfp signoff-rev2
+
+signoff: gds rev2-gds
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-dfp || status=1; \
+	$(MAKE) --no-print-directory signoff-rev2 || status=1; \
 	$(MAKE) --no-print-directory handoff || { status=1; echo "hand-off views FAILED"; }; \
 	exit $$status
+
+signoff-dfp: gds
+	$(call level_signoff,dfp,$(SIGNOFF_FLAGS_DFP),$(FINAL_ODB),$(FLOW_OUT)/scan_chains.txt,signoff/scan_ports.toml,$(FLOW_OUT)/5_5_route.odb)
+
+signoff-rev2: rev2-gds
+	$(call level_signoff,dfp_rev2,$(SIGNOFF_FLAGS_REV2),$(REV2_FINAL_ODB),$(REV2_CHAINS),signoff/scan_ports_rev2.toml,$(REV2_FLOW)/5_5_route.odb)
 
 # ------------------------------------------------------------------------------
 # Physical flow: synthesis through detailed placement
@@ -271,14 +293,15 @@ gds: final
 # run's. HANDOFF_DB, HANDOFF_GDS and the run folders take another build's
 # files, and the GDS is then not built here. Each openroad session has one
 # thread, and at most three run at once.
-HANDOFF          := build/handoff
+HANDOFF_LEVEL    ?= dfp
+HANDOFF          ?= build/handoff
 HANDOFF_LOGS     := $(HANDOFF)/logs
 HANDOFF_SCRIPTS  := flow/scripts/handoff
 HANDOFF_DB       ?= $(FINAL_ODB)
 HANDOFF_GDS      ?= $(FINAL_GDS)
 HANDOFF_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
-HANDOFF_IR_FUNC  ?= build/signoff/dfp
-HANDOFF_IR_SHIFT ?= build/signoff/dfp_shift
+HANDOFF_IR_FUNC  ?= build/signoff/$(HANDOFF_LEVEL)
+HANDOFF_IR_SHIFT ?= build/signoff/$(HANDOFF_LEVEL)_shift
 HANDOFF_ENV       = env FLOW_OUT=$(FLOW_OUT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF) \
                     TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 HANDOFF_RUN       = $(HANDOFF_ENV) openroad -exit -no_init -threads 1
@@ -308,19 +331,25 @@ define handoff_sessions
 	exit $$status
 endef
 
-.PHONY: handoff handoff-ir handoff-ir-pictures handoff-pinout-fault handoff-model-fault
+.PHONY: handoff handoff-level handoff-ir handoff-ir-pictures handoff-pinout-fault handoff-model-fault
 
-handoff: $(if $(filter $(FINAL_ODB),$(HANDOFF_DB)),gds)
+# Views of each level in a folder of its own
+handoff:
+	$(MAKE) --no-print-directory handoff-level
+	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=dfp_rev2 HANDOFF=build/handoff_rev2 \
+	    HANDOFF_DB=$(REV2_FINAL_ODB) HANDOFF_GDS=$(REV2_FINAL_GDS) HANDOFF_CHAINS=$(REV2_CHAINS)
+
+handoff-level: $(if $(filter $(FINAL_ODB),$(HANDOFF_DB)),gds) $(if $(filter $(REV2_FINAL_ODB),$(HANDOFF_DB)),rev2-gds)
 	@test -f $(HANDOFF_DB) || { echo "FAIL  handoff: no database $(HANDOFF_DB)"; exit 1; }
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS)
 	@if [[ ! -f $(HANDOFF_IR_FUNC)/report.json ]]; then \
 	    echo "IR  no sign-off run in $(HANDOFF_IR_FUNC): function power and IR run there"; \
-	    $(SIGNOFF) run signoff/dfp.toml -j $(THREADS) --only power,ir --out $(HANDOFF_IR_FUNC) \
+	    $(SIGNOFF) run signoff/$(HANDOFF_LEVEL).toml -j $(THREADS) --only power,ir --out $(HANDOFF_IR_FUNC) \
 	        > $(HANDOFF_LOGS)/ir_function_run.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/ir_function_run.log; exit 1; }; \
 	fi
 	@if [[ ! -f $(HANDOFF_IR_SHIFT)/report.json ]]; then \
 	    echo "IR  no sign-off run in $(HANDOFF_IR_SHIFT): shift power and IR run there"; \
-	    $(SIGNOFF) run signoff/dfp_shift.toml -j $(THREADS) --only power,ir --out $(HANDOFF_IR_SHIFT) \
+	    $(SIGNOFF) run signoff/$(HANDOFF_LEVEL)_shift.toml -j $(THREADS) --only power,ir --out $(HANDOFF_IR_SHIFT) \
 	        > $(HANDOFF_LOGS)/ir_shift_run.log 2>&1 || { tail -5 $(HANDOFF_LOGS)/ir_shift_run.log; exit 1; }; \
 	fi
 	$(PYTHON) $(HANDOFF_SCRIPTS)/gds.py $(HANDOFF_GDS) $(HANDOFF)/dfp_chip.gds
@@ -397,6 +426,117 @@ handoff-model-fault:
 back-end: gds
 
 # ------------------------------------------------------------------------------
+# Revision 2: sources
+# ------------------------------------------------------------------------------
+
+# Revision 2 is release 1.0 with the patches in eco/ applied to copies of
+# rtl/ and tb/. The copies are laid again on every call, so that they always
+# follow the committed patches.
+REV2     := build/rev2
+REV2_RTL := $(REV2)/rtl
+REV2_TB  := $(REV2)/tb
+
+.PHONY: rev2-sources rev2-synth rev2-early rev2-bench rev2-mutants
+
+rev2-sources:
+	@rm -rf $(REV2_RTL) $(REV2_TB) && mkdir -p $(REV2)
+	@cp -r rtl $(REV2_RTL) && cp -r tb $(REV2_TB)
+	@cd $(REV2) && if [[ -s $(CURDIR)/eco/rtl.patch ]]; then patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/rtl.patch; fi
+	@cd $(REV2) && if [[ -s $(CURDIR)/eco/tb.patch ]]; then patch -s -p1 --no-backup-if-mismatch < $(CURDIR)/eco/tb.patch; fi
+	@echo "rev2-sources: $(REV2_RTL) and $(REV2_TB) patched"
+
+# The patched RTL synthesized with the release's settings: the reference of
+# the equivalence check, and the names that the ECO gives its new registers
+REV2_FLOW      := $(CURDIR)/$(REV2)/flow
+REV2_ORFS_MAKE  = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/eco/config.mk \
+                  WORK_HOME=$(REV2_FLOW)/orfs NUM_CORES=$(FLOW_THREADS)
+REV2_NETLIST   := $(REV2_FLOW)/orfs/results/ihp-sg13g2/dfp/base/1_2_yosys.v
+
+rev2-synth: rev2-sources
+	@FLOW_OUT=$(REV2_FLOW) flow/scripts/run_stage.sh synth $(REV2_FLOW)/cell_count.txt \
+	    $(sort $(wildcard $(REV2_RTL)/*.sv)) eco/config.mk flow/config.mk flow/sdc/func.sdc flow/scripts/cell_count.py -- \
+	    bash -c '$(REV2_ORFS_MAKE) clean_synth && $(REV2_ORFS_MAKE) $(REV2_NETLIST) && \
+	        python3 flow/scripts/cell_count.py $(REV2_NETLIST) $$($(REV2_ORFS_MAKE) -s print-TYP_LIB_FILES | sed "s/^TYP_LIB_FILES: *//") \
+	        > $(REV2_FLOW)/cell_count.txt'
+	@cat $(REV2_FLOW)/cell_count.txt
+
+# ------------------------------------------------------------------------------
+# Revision 2: the ECO on the released database
+# ------------------------------------------------------------------------------
+
+# The ECO starts from release 1.0's final database and chain file, which
+# `make gds` rebuilds from the committed release. Its stages then reuse the
+# release's report, repair, final and stream steps in a folder of their own.
+REV2_STAMP     := $(REV2_FLOW)/stamps
+REV2_STEP       = FLOW_OUT=$(REV2_FLOW) flow/scripts/run_stage.sh
+REV2_OPENROAD   = env FLOW_OUT=$(REV2_FLOW) TMPDIR=/tmp QT_QPA_PLATFORM=offscreen \
+                  openroad -exit -no_init -threads $(FLOW_THREADS)
+REV2_FINAL_ODB := $(REV2_FLOW)/6_final.odb
+REV2_FINAL_GDS := $(REV2_FLOW)/6_final.gds
+REV2_CHAINS    := $(REV2_FLOW)/scan_chains.txt
+
+define rev2_report
+	@$(REV2_STEP) report_$(1)_slow $(REV2_FLOW)/report_$(1)_slow.txt $(REV2_STAMP)/$(2) $(REPORT_FILES) -- \
+	    env REPORT_STAGE=$(1) REPORT_CORNER=slow $(REV2_OPENROAD) flow/scripts/report_stage.tcl
+	@$(REV2_STEP) report_$(1)_fast $(REV2_FLOW)/report_$(1)_fast.txt $(REV2_STAMP)/$(2) $(REPORT_FILES) -- \
+	    env REPORT_STAGE=$(1) REPORT_CORNER=fast $(REV2_OPENROAD) flow/scripts/report_stage.tcl
+endef
+
+.PHONY: rev2-capture rev2-eco rev2-gds
+
+rev2-capture: gds rev2-synth
+	@mkdir -p $(REV2_FLOW) && cp $(FLOW_OUT)/orfs_files.tcl $(REV2_FLOW)/orfs_files.tcl
+	@$(REV2_STEP) capture_eco $(REV2_FLOW)/5_5_route.odb $(STAMP)/gds $(FLOW_OUT)/scan_chains.txt \
+	    eco/stages/capture_eco.tcl $(FLOW_STAGES)/scan_groups.tcl $(FLOW_COMMON) -- \
+	    env ECO_START=$(FINAL_ODB) ECO_CHAINS=$(FLOW_OUT)/scan_chains.txt $(REV2_OPENROAD) eco/stages/capture_eco.tcl
+	$(TRUNK_CHECK) $(FINAL_ODB) $(REV2_FLOW)/5_5_route.odb
+	$(call rev2_report,5_5_route,capture_eco)
+
+rev2-eco: rev2-capture
+	@$(REV2_STEP) eco_slack $(REV2_FLOW)/eco_slack_capture_fast.tsv \
+	    $(REV2_STAMP)/report_5_5_route_slow $(REV2_STAMP)/report_5_5_route_fast $(FLOW_STAGES)/eco_slack.tcl \
+	    flow/sdc/bist.sdc flow/sdc/shift.sdc flow/sdc/capture.sdc flow/sdc/clocks.tcl \
+	    flow/sdc/board.tcl flow/sdc/test_ports.tcl $(FLOW_COMMON) -- \
+	    bash -c 'status=0; pids=(); \
+	        for session in $(ECO_SESSIONS); do \
+	            env STAGE=5_5_route MODE=$${session%:*} CORNER=$${session#*:} FLOW_OUT=$(REV2_FLOW) TMPDIR=/tmp \
+	                QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 $(FLOW_STAGES)/eco_slack.tcl \
+	                > $(REV2_FLOW)/logs/eco_slack_$${session/:/_}.log 2>&1 & pids+=($$!); \
+	        done; \
+	        for pid in "$${pids[@]}"; do wait $$pid || status=1; done; \
+	        grep -h "register inputs" $(REV2_FLOW)/logs/eco_slack_*.log; exit $$status'
+	@$(REV2_STEP) eco $(REV2_FLOW)/5_6_eco.odb $(REV2_STAMP)/eco_slack \
+	    $(FLOW_STAGES)/route_eco.tcl flow/scripts/clock_build.tcl $(FLOW_STAGES)/scan_groups.tcl \
+	    $(FLOW_COMMON) -- \
+	    $(REV2_OPENROAD) $(FLOW_STAGES)/route_eco.tcl
+	$(TRUNK_CHECK) $(FINAL_ODB) $(REV2_FLOW)/5_6_eco.odb
+	$(call rev2_report,5_6_eco,eco)
+
+rev2-gds: rev2-eco
+	@$(REV2_STEP) fill $(REV2_FLOW)/5_7_fill.odb $(REV2_STAMP)/eco eco/stages/fill.tcl $(FLOW_COMMON) -- \
+	    $(REV2_OPENROAD) eco/stages/fill.tcl
+	@$(REV2_STEP) final $(REV2_FINAL_ODB) $(REV2_STAMP)/fill $(FLOW_STAGES)/final.tcl $(FLOW_COMMON) -- \
+	    $(REV2_OPENROAD) $(FLOW_STAGES)/final.tcl
+	$(call rev2_report,6_final,final)
+	@$(REV2_STEP) gds $(REV2_FINAL_GDS) $(REV2_STAMP)/final flow/scripts/stream_gds.sh flow/scripts/density_fill.py -- \
+	    flow/scripts/stream_gds.sh $(REV2_FLOW) $$($(ORFS_MAKE) -s print-GDS_FILES | sed 's/^GDS_FILES: *//')
+	@mkdir -p $(REV2_FLOW)/results
+	@ln -sf ../6_final.odb $(REV2_FLOW)/results/6_final.odb
+	@ln -sf ../6_final.gds $(REV2_FLOW)/results/6_final.gds
+	@ln -sf $(REV2_NETLIST) $(REV2_FLOW)/results/1_synth.v
+	@cat $(REV2_FLOW)/report_6_final_slow.txt $(REV2_FLOW)/report_6_final_fast.txt
+
+# CI's early check on the synthesized netlist, before scan is stitched
+rev2-early: rev2-synth
+	$(SIGNOFF) run signoff/dfp_rev2.toml --early $(REV2_NETLIST) --out build/signoff/rev2_early
+
+rev2-bench: rev2-sources
+	$(SIGNOFF) run signoff/dfp_rev2.toml --only lock,design,bench --out build/signoff/rev2_bench
+
+rev2-mutants: rev2-sources
+	$(SIGNOFF) run signoff/dfp_rev2.toml -j $(THREADS) --only lock,design,bench,mutants,coverage --out build/signoff/rev2_mutants
+
+# ------------------------------------------------------------------------------
 # Unit testbenches
 # ------------------------------------------------------------------------------
 
@@ -429,16 +569,19 @@ mutant-proofs:
 # Database and chain file that the scripts judge
 OWN_CHECK_DB ?= $(PLACED_ODB)
 OWN_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
+OWN_PORTS    ?= signoff/scan_ports.toml
+TRUNK_FAULT_DB ?= $(FLOW_OUT)/5_5_route.odb
+OWN_CONFIG     ?= signoff/dfp.toml
 OWN_CHECKS   := scan-port-offsets scan-shift-sim reset-x-sim shift-edges hold-buffers clock-tree-check bist-gate-sim \
                 stagger-gate-sim check-trunk-fault pad-antenna pad-antenna-fault clock-tree-fault
 
 .PHONY: own-checks scan-ports $(OWN_CHECKS)
 
 scan-port-offsets:
-	$(PYTHON) scripts/scan_port_offsets.py --check $(OWN_CHAINS)
+	$(PYTHON) scripts/scan_port_offsets.py --check $(OWN_CHAINS) $(OWN_PORTS)
 
 scan-ports:
-	$(PYTHON) scripts/scan_port_offsets.py $(OWN_CHAINS)
+	$(PYTHON) scripts/scan_port_offsets.py $(OWN_CHAINS) $(OWN_PORTS)
 
 scan-shift-sim:
 	scripts/scan_shift_sim.sh $(OWN_CHECK_DB) $(OWN_CHAINS)
@@ -453,7 +596,7 @@ hold-buffers:
 	scripts/hold_buffers.tcl $(OWN_CHECK_DB)
 
 clock-tree-check:
-	FLOW_OUT=$(FLOW_OUT) scripts/clock_tree_check.sh $(OWN_CHECK_DB)
+	FLOW_OUT=$(FLOW_OUT) CLOCK_CONFIG=$(OWN_CONFIG) scripts/clock_tree_check.sh $(OWN_CHECK_DB)
 
 bist-gate-sim:
 	scripts/bist_gate_sim.sh $(OWN_CHECK_DB)
@@ -461,30 +604,34 @@ bist-gate-sim:
 stagger-gate-sim:
 	scripts/stagger_gate_sim.sh $(OWN_CHECK_DB) $(OWN_CHAINS)
 
-# The port register item of the clock tree check, on a copy with one
-# camera input register clocked through four delay cells
-# (tests/cases/late_port_register.tcl), must fail
+# The listed port register item of the clock tree check, on a copy with
+# the first SPI input register clocked through four delay cells
+# (tests/cases/late_port_register.tcl), must fail on that register
 CLOCK_FAULT := build/own_checks/clock_tree_fault
 clock-tree-fault:
-	@mkdir -p $(CLOCK_FAULT)
-	env TMPDIR=/tmp FAULT_DB=$(OWN_CHECK_DB) FAULT_OUT=$(CLOCK_FAULT)/late.odb \
-	    openroad -exit -no_init tests/cases/late_port_register.tcl
-	@if FLOW_OUT=$(FLOW_OUT) CLOCK_CHECK_OUT=$(CLOCK_FAULT)/check scripts/clock_tree_check.sh $(CLOCK_FAULT)/late.odb \
+	@mkdir -p $(CLOCK_FAULT) && rm -f $(CLOCK_FAULT)/late.odb
+	@env TMPDIR=/tmp FAULT_DB=$(OWN_CHECK_DB) FAULT_OUT=$(CLOCK_FAULT)/late.odb \
+	    openroad -exit -no_init tests/cases/late_port_register.tcl > $(CLOCK_FAULT)/late.log 2>&1 \
+	    || { cat $(CLOCK_FAULT)/late.log; echo "FAIL  late port register bad input: not written"; exit 1; }; \
+	grep "^late_port_register:" $(CLOCK_FAULT)/late.log
+	@flop=$$(sed -n 's/^late_port_register: \(.*\) clocked through .*/\1/p' $(CLOCK_FAULT)/late.log | tr -d '\\'); \
+	if [[ -z $$flop ]]; then echo "FAIL  late port register bad input: no register named"; exit 1; fi; \
+	if FLOW_OUT=$(FLOW_OUT) CLOCK_CHECK_OUT=$(CLOCK_FAULT)/check scripts/clock_tree_check.sh $(CLOCK_FAULT)/late.odb \
 	        > $(CLOCK_FAULT)/check.log 2>&1; then \
 	    cat $(CLOCK_FAULT)/check.log; echo "FAIL  the clock tree check passed a late port register"; exit 1; \
 	fi; \
-	grep -E "^MISS" $(CLOCK_FAULT)/check.log; \
-	if ! grep -q "^MISS  slow: [0-9]* cam_clk port registers beyond .*data_q\\[0\\]" $(CLOCK_FAULT)/check.log; then \
-	    echo "FAIL  the clock tree check failed, but not on the late port register"; exit 1; fi; \
-	echo "PASS  the clock tree check fails on a late port register"
+	grep -E "^(MISS|FAIL)" $(CLOCK_FAULT)/check.log; \
+	if ! grep "^MISS  slow: [0-9]* listed spi_sclk port registers beyond " $(CLOCK_FAULT)/check.log | grep -qF " $$flop/CLK at "; then \
+	    echo "FAIL  the clock tree check failed, but not on the late port register $$flop"; exit 1; fi; \
+	echo "PASS  the clock tree check fails on the late port register $$flop"
 
 # The trunk wire check of the eco stage, on a routed copy with one trunk
 # net given a stub (tests/cases/perturb_trunk.tcl), must fail
 check-trunk-fault:
 	@mkdir -p build/own_checks/trunk_fault
-	env TMPDIR=/tmp FAULT_ROUTED=$(FLOW_OUT)/5_5_route.odb FAULT_OUT=build/own_checks/trunk_fault/perturbed.odb \
+	env TMPDIR=/tmp FAULT_ROUTED=$(TRUNK_FAULT_DB) FAULT_OUT=build/own_checks/trunk_fault/perturbed.odb \
 	    openroad -exit -no_init tests/cases/perturb_trunk.tcl
-	@if $(TRUNK_CHECK) $(FLOW_OUT)/5_5_route.odb build/own_checks/trunk_fault/perturbed.odb \
+	@if $(TRUNK_CHECK) $(TRUNK_FAULT_DB) build/own_checks/trunk_fault/perturbed.odb \
 	        > build/own_checks/trunk_fault/check.log 2>&1; then \
 	    cat build/own_checks/trunk_fault/check.log; echo "FAIL  the trunk wire check passed a perturbed trunk"; exit 1; \
 	else \

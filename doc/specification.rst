@@ -411,3 +411,75 @@ result every two core cycles on a result row (57.5 million a second) and
 drains at one result every two camera cycles (50 million a second). Over a
 row of 510 results it gains at most about 70 words, so its 256 words never
 fill at the 100 MHz camera rate.
+
+9 Revision 2: reference capture
+===============================
+
+Revision 2 lets the chip capture its no-glass reference line from the camera
+(*Anabranch-DFP interface*, section 8). It is built as a functional ECO on
+release 1.0's final database, so every unit not named below, the clocks, the
+pads, the floorplan and the constraints are those of release 1.0. The change
+stays in the ``clk_core`` domain and adds no clock-domain crossing. The
+capture enable that the camera side already synchronizes is driven from a
+register that holds ``CAPTURE_EN`` or an armed capture, so the camera side is
+unchanged.
+
+9.1 Units that change
+---------------------
+
+The three units below change. The flops are those of revision 2's
+synthesis, which names the registers that the ECO adds.
+
+.. table:: Units of revision 2
+
+   ======================  ==========================================================  =====
+   Unit                    Change                                                      Flops
+   ======================  ==========================================================  =====
+   ``control_regs``        ``REF_CAPTURE`` bit, its refusals and end, ``REF_VALID``    1
+                           cleared at the arm, ``ID`` revision 2
+   ``reference_subtract``  capture state, the even entry and a waiting odd entry of    66
+                           each word, and the word written in the host's slot
+   ``map_output``          results of the captured frame dropped at the result write   5
+   ======================  ==========================================================  =====
+
+The reference macro has pipeline reads in odd core cycles and host accesses
+in even ones (section 3). A word holds two entries and the CORDIC gives at
+most one pixel a cycle, so a word is complete at most every second cycle and
+one write slot in two cycles is enough. The host slot is free, because host
+accesses are refused while a capture is armed or running. An odd entry that
+arrives in an even cycle is written at once with the held even entry. One
+that arrives in an odd cycle is held, and the word is written in the next
+cycle. The next even pixel can arrive in that cycle, so both entries of a
+waiting word are held: 64 data flops.
+
+The capture starts with the first frame start that reaches the reference
+unit after the arm, writes entries 0 to 1,023 of that line, and ends with the
+write of the last word. A soft reset ends it through the ``CONTROL`` bit, and
+the pipeline clear stops the unit in the same cycle.
+
+The frame start is taken at the filter's input and delayed by the four
+stages from the filter's input to its result, so at the result register it
+falls between one frame's last result and the next frame's first. No result
+comes with a frame start. The drop is set at that point if a capture is
+running, which holds for the captured frame's start, because the capture
+lasts a whole line and the start reaches the result register within about
+20 cycles of leaving the reference unit. The next frame start clears it.
+
+9.2 The ECO
+-----------
+
+The ECO adds cells to the released final database and removes only the
+cells that it leaves reading nothing and the fillers where the new cells go.
+Every new flop is a scan flop named as revision 2's synthesis names the
+register, so that the equivalence check can compare the two register by
+register. Changed registers keep their cells, and their inputs take the new
+function, often as a gate on the old input. The new flops are shared out
+over the six chains, twelve to a chain from west to east, each chain's share
+joined at its end with a lockup latch wherever the clock group changes. The
+new clock sinks hang on the nearest leaf of their unit's ungated clock tree
+with a sink to spare, or on a new leaf buffer beside them that is driven from
+the same net as its neighbour's, within the fanout limit of 8.
+
+The release's own repair stage then repairs slew and hold on the ECO's
+routed database in every mode, and the fill stage puts every released filler
+that still fits back in its place.

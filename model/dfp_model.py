@@ -270,6 +270,22 @@ def run_stream(frames, config, reference, stats=None):
 
 
 # ----------------------------------------------------------------------------
+# Reference capture
+# ----------------------------------------------------------------------------
+
+def capture_reference(pixels, config):
+    phases, amplitudes = front_end(complete_line(pixels), config)
+    return [(amplitude << 16) | phase for phase, amplitude in zip(phases, amplitudes)]
+
+
+# The captured frame keeps its place in the result list with no words, so
+# that frame numbers match the pixel stream.
+def run_capture_stream(frames, config, stats=None):
+    reference = capture_reference(frames[0][0], config)
+    return reference, [[]] + run_stream(frames[1:], config, reference, stats)
+
+
+# ----------------------------------------------------------------------------
 # Case files
 # ----------------------------------------------------------------------------
 
@@ -407,18 +423,40 @@ def check(prefix, expected):
     return True
 
 
+def check_reference(prefix, captured):
+    found = read_hex(prefix + ".ref.hex")
+    if len(found) != len(captured):
+        print(f"{prefix}: {len(found)} reference entries in the file, model gives {len(captured)}")
+        return False
+    for x, (model_entry, file_entry) in enumerate(zip(captured, found)):
+        if model_entry != file_entry:
+            print(f"{prefix}: captured entry {x} is {file_entry:08x}, model gives {model_entry:08x}")
+            return False
+    print(f"{prefix}: {len(captured)} captured reference entries match")
+    return True
+
+
 def main():
     parser = argparse.ArgumentParser(description="Anabranch-DFP pixel pipeline model")
     parser.add_argument("case", help="case path without suffix, e.g. tests/cases/fringe")
     parser.add_argument("--check", action="store_true",
                         help="compare with CASE.map.hex instead of printing")
+    parser.add_argument("--capture", action="store_true",
+                        help="capture the reference from the first line (revision 2); "
+                             "CASE.ref.hex then holds the expected entries")
     arguments = parser.parse_args()
 
     frames, config, reference = read_case(arguments.case)
-    expected = run_stream(frames, config, reference)
+    if arguments.capture:
+        captured, expected = run_capture_stream(frames, config)
+    else:
+        expected = run_stream(frames, config, reference)
 
     if arguments.check:
-        return 0 if check(arguments.case, expected) else 1
+        passed = check(arguments.case, expected)
+        if arguments.capture:
+            passed = check_reference(arguments.case, captured) and passed
+        return 0 if passed else 1
     for word in map_words(expected):
         print(f"{word:08x}")
     return 0

@@ -231,17 +231,74 @@ def case_random(taps):
 
 
 # ----------------------------------------------------------------------------
+# Case noglass
+# ----------------------------------------------------------------------------
+
+# The first frame shows the fringe screen alone and its first line is the
+# captured reference. The screen has its own phase pattern, a fall-off in
+# contrast towards both ends and a dim spot, so the later frames come out
+# flat and valid only with the captured reference subtracted.
+DIM_SPOT       = range(690, 750)
+NOGLASS_FRAMES = ((None, 5), (0, 9), (30, 8))
+
+
+def screen_phase(x):
+    return 0.3 + 0.45 * math.sin(2 * math.pi * x / 900)
+
+
+def screen_contrast(x):
+    contrast = CONTRAST * (0.8 + 0.2 * math.cos(2 * math.pi * (x - 512) / 2048))
+    if x in DIM_SPOT:
+        middle = (DIM_SPOT.start + DIM_SPOT.stop - 1) / 2
+        depth = math.cos(math.pi * (x - middle) / len(DIM_SPOT)) ** 2
+        contrast *= 1.0 - 0.93 * depth
+    return contrast
+
+
+def case_noglass(taps):
+    rng = random.Random(0x9C1A)
+    carrier_freq = round_half_away(0.21 * (1 << 24))
+    frequency = carrier_freq / (1 << 24)
+    config = Config(carrier_freq=carrier_freq,
+                    carrier_phase=0x5C0000,
+                    coefficients=design_lowpass(taps, frequency),
+                    quality_min=10,
+                    map_shift=1)
+
+    frames = []
+    for first_row, height in NOGLASS_FRAMES:
+        lines = []
+        for y in range(height):
+            line = []
+            for x in range(LINE_WIDTH):
+                phi = screen_phase(x)
+                if first_row is not None:
+                    phi += glass(x, first_row + y)
+                line.append(fringe_pixel(x, frequency, phi, screen_contrast(x), noise(rng, 40)))
+            lines.append(line)
+        frames.append(lines)
+
+    return config, None, frames
+
+
+# ----------------------------------------------------------------------------
 # Writing
 # ----------------------------------------------------------------------------
 
-CASES = (("fringe", case_fringe),
-         ("edges",  case_edges),
-         ("random", case_random))
+CASES = (("fringe",  case_fringe),
+         ("edges",   case_edges),
+         ("random",  case_random),
+         ("noglass", case_noglass))
 
 
+# A case without a reference captures it from its first line, and its
+# reference file holds the captured entries.
 def write_case(folder, name, config, reference, frames):
     stats = {}
-    expected = model.run_stream(frames, config, reference, stats)
+    if reference is None:
+        reference, expected = model.run_capture_stream(frames, config, stats)
+    else:
+        expected = model.run_stream(frames, config, reference, stats)
     pixels = model.stream_words(frames)
     if pixels[0] > 0xFFFF:
         raise ValueError(f"{name}: {pixels[0]} pixels do not fit the 16-bit count")
@@ -259,13 +316,28 @@ def write_case(folder, name, config, reference, frames):
           f"invalid {100 * fraction:5.1f} %  turns {stats.get('turns', 0):5d}")
 
 
-def generate(folder, taps):
+def generate(folder, taps, names):
     for name, build in CASES:
-        config, reference, frames = build(taps)
-        write_case(folder, name, config, reference, frames)
+        if name in names:
+            config, reference, frames = build(taps)
+            write_case(folder, name, config, reference, frames)
+
+
+def stale_files(folder, taps, names):
+    stale = []
+    with tempfile.TemporaryDirectory(prefix="dfp_cases_") as scratch:
+        generate(Path(scratch), taps, names)
+        for name in names:
+            for suffix in SUFFIXES:
+                committed = folder / (name + suffix)
+                fresh = Path(scratch) / (name + suffix)
+                if not committed.is_file() or not filecmp.cmp(committed, fresh, shallow=False):
+                    stale.append(committed.name)
+    return stale
 
 
 def main():
+    names = [name for name, _ in CASES]
     parser = argparse.ArgumentParser(description="Write the pixel pipeline test cases")
     parser.add_argument("--taps", type=int, default=10,
                         help="FIR tap count, even, 8 to 14 (default 10)")
@@ -273,31 +345,26 @@ def main():
                         help="case folder (default tests/cases)")
     parser.add_argument("--check", action="store_true",
                         help="regenerate into a temporary folder and compare")
+    parser.add_argument("--case", action="append", choices=names, dest="cases",
+                        help="only this case, may be repeated (default all)")
     arguments = parser.parse_args()
 
     if arguments.taps % 2 or not 8 <= arguments.taps <= 14:
         parser.error("--taps must be even, 8 to 14")
+    selected = [name for name in names if not arguments.cases or name in arguments.cases]
 
     if not arguments.check:
         arguments.out.mkdir(parents=True, exist_ok=True)
-        generate(arguments.out, arguments.taps)
+        generate(arguments.out, arguments.taps, selected)
         return 0
 
-    with tempfile.TemporaryDirectory(prefix="dfp_cases_") as scratch:
-        generate(Path(scratch), arguments.taps)
-        stale = []
-        for name, _ in CASES:
-            for suffix in SUFFIXES:
-                committed = arguments.out / (name + suffix)
-                fresh = Path(scratch) / (name + suffix)
-                if not committed.is_file() or not filecmp.cmp(committed, fresh, shallow=False):
-                    stale.append(committed.name)
-
+    stale = stale_files(arguments.out, arguments.taps, selected)
     if stale:
         print(f"cases differ from the generator with --taps {arguments.taps}: "
               + ", ".join(stale))
         return 1
-    print(f"all cases match the generator with --taps {arguments.taps}")
+    print(f"{'all cases' if selected == names else ', '.join(selected)} "
+          f"match the generator with --taps {arguments.taps}")
     return 0
 
 

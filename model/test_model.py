@@ -3,8 +3,18 @@
 # test_model.py   Hand-worked checks of the pipeline model
 # ----------------------------------------------------------------------------
 
+import contextlib
+import io
+import math
+import shutil
+import tempfile
+from pathlib import Path
+
 import dfp_model as model
+import make_cases
 from dfp_model import INVALID_WORD, LINE_WIDTH
+
+CASES_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 
 
 # ----------------------------------------------------------------------------
@@ -115,5 +125,95 @@ assert words[249] == 0x80018001
 assert words[248] == 0x20000000
 assert model.map_value(1 << 23, 0) == -32767
 assert model.map_value((1 << 24) - 9, 3) == -2
+
+
+# ----------------------------------------------------------------------------
+# Reference capture
+# ----------------------------------------------------------------------------
+
+screen_config = model.Config(carrier_freq=0x35C28F, carrier_phase=0x5C0000,
+                             coefficients=[483, 850, 1093, 1670], quality_min=10,
+                             map_shift=1)
+screen = [round(2048 + 1500 * math.cos(0.42 * math.pi * x + 0.3 * math.sin(x / 150)))
+          + (37 * x) % 29 - 14 for x in range(LINE_WIDTH)]
+
+# The captured line subtracted from itself
+captured = model.capture_reference(screen, screen_config)
+phases, amplitudes = model.front_end(screen, screen_config)
+wrapped, quality = model.subtract_reference(phases, amplitudes, captured)
+assert wrapped == [0] * LINE_WIDTH
+assert quality == [amplitude >> 8 for amplitude in amplitudes]
+assert captured == [(amplitude << 16) | phase for phase, amplitude in zip(phases, amplitudes)]
+
+# A short line of 600 pixels is captured as padded with zeros. Entries
+# before x = 600 are those of the whole line, since the FIR is causal. Once
+# the FIR holds only pad pixels, (0, 0) keeps y at 0, so z_16 is the sum of
+# A[i], 290,924, and every entry is phase (290932 >> 4) = 18183, amplitude 0.
+short = screen[:600]
+padded = short + [0] * (LINE_WIDTH - 600)
+pad_only = 600 + screen_config.taps - 1
+short_capture = model.capture_reference(short, screen_config)
+assert short_capture == model.capture_reference(padded, screen_config)
+assert short_capture[:600] == captured[:600]
+assert short_capture[600] != captured[600]
+assert short_capture[pad_only:] == [18183] * (LINE_WIDTH - pad_only)
+
+# The same short line as the first line of a pixel stream
+stream = model.stream_words([[short, screen], [screen] * 5])
+reference, frame_words = model.run_capture_stream(model.frames_from_words(stream), screen_config)
+assert reference == short_capture
+assert frame_words[0] == []
+
+# A long line is captured from its first 1,024 pixels
+assert model.capture_reference(screen + [4095] * 40, screen_config) == captured
+
+
+# ----------------------------------------------------------------------------
+# Case noglass
+# ----------------------------------------------------------------------------
+
+# The frames after the capture give the same map as a release 1.0 run with
+# the captured reference loaded by the host from the reference file. The
+# captured frame would give a row of its own, and gives none.
+prefix = str(CASES_DIR / "noglass")
+frames, config, loaded = model.read_case(prefix)
+captured, frame_words = model.run_capture_stream(frames, config)
+assert captured == loaded
+assert len(frames) >= 2 and len(frames[0]) >= 5
+assert len(model.run_frame(frames[0], config, captured)) == 510
+assert frame_words[0] == []
+assert frame_words[1:] == model.run_stream(frames[1:], config, loaded)
+assert frame_words == model.frames_from_map(model.read_hex(prefix + ".map.hex"))
+results = [word for words in frame_words for word in words]
+assert len(results) >= 1020
+assert 0 < results.count(INVALID_WORD) < len(results) // 10
+
+
+# ----------------------------------------------------------------------------
+# Bad input: one captured entry altered
+# ----------------------------------------------------------------------------
+
+# Both the model's capture check and the generator's check must pass on a
+# copy of the case and fail on it once phase bit 0 of entry 517 is flipped.
+with tempfile.TemporaryDirectory(prefix="dfp_noglass_") as scratch:
+    folder = Path(scratch)
+    for suffix in make_cases.SUFFIXES:
+        shutil.copy(prefix + suffix, folder / ("noglass" + suffix))
+    copy = str(folder / "noglass")
+
+    messages = io.StringIO()
+    with contextlib.redirect_stdout(messages):
+        assert model.check_reference(copy, captured)
+        assert make_cases.stale_files(folder, config.taps, ["noglass"]) == []
+
+    altered = model.read_hex(copy + ".ref.hex")
+    altered[517] ^= 1
+    model.write_hex(copy + ".ref.hex", altered, 8)
+
+    messages = io.StringIO()
+    with contextlib.redirect_stdout(messages):
+        assert not model.check_reference(copy, captured)
+        assert make_cases.stale_files(folder, config.taps, ["noglass"]) == ["noglass.ref.hex"]
+    assert "captured entry 517 " in messages.getvalue()
 
 print("model self-test passed")

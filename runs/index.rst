@@ -9,7 +9,29 @@ Anabranch-DFP runs
 Each run that decided something has a record in this folder. The table
 gives the stage it reached and its main figures. Setup figures are at the
 slow corner with OCV and uncertainty, hold at the fast corner. A dash means
-the figure does not exist at that stage. The RTL was frozen with run 10.
+the figure does not exist at that stage or the run's record does not give
+it. The RTL was frozen with run 10 and changed once after it, for run 11,
+where every clock gate was made to open during reset.
+
+Cells are the placed standard cells from run 02 on. Run 01 gives the
+synthesized netlist as Yosys counted it, with the 72 pad cells and 8 SRAMs.
+Runs 13 and 18 also give the sign-off figure ``synth_cells`` of the
+synthesized netlist, which in run 18 equals the core's 40,406 logic cells
+(``flow/scripts/cell_count.py``) plus the 53 signal pad cells. The logic
+count rose by 259 from run 01's 40,147. Each of the 42 clock gates gained an
+inverter and a NAND2 with the reset change, which accounts for 84 cells. The
+other 175 came in with the revised camera capture and clock switch and the
+first committed synthesis settings. They were not split further, because
+the settings of run 01 are not on record.
+
+Area is that of the standard cells, pads and SRAMs aside, with the die where
+the record gives it. Runs 17 and 18 take the sign-off figures
+``cell_area_um2`` and ``die_area_um2`` from ``runs/signoff.csv``, the row
+that run 17 wrote and run 18's ``record`` check matched. Run 13 takes the
+same figures from its own row. Runs 02 and 10 to 12 take the cell area from
+the flow's area report, and runs 02 and 10 give the die outline of the
+floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
+(1.04 mm2) and SRAMs (1.05 mm2).
 
 .. list-table:: Runs
    :header-rows: 1
@@ -22,6 +44,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - Overflow
      - DRC
      - Cells
+     - Area
      - Record
    * - 01
      - synthesis, 10 taps
@@ -30,7 +53,8 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - -
      - -
      - -
-     - 45,000
+     - 45,000 with pads and SRAMs
+     - -
      - 01_trial_synthesis.rst
    * - 01
      - synthesis, 8 taps
@@ -39,7 +63,8 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - -
      - -
      - -
-     - 40,227
+     - 40,227 with pads and SRAMs (40,147 logic)
+     - 0.59 mm2 (2.68 mm2 with pads and SRAMs)
      - 01_trial_synthesis.rst
    * - 02
      - detailed placement
@@ -49,9 +74,11 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0 (trial global route)
      - -
      - 42,588
+     - 0.694 mm2, die 2,487 x 2,651 um
      - 02_placement.rst
    * - 03
      - testbench on the RTL
+     - -
      - -
      - -
      - -
@@ -67,6 +94,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - -
      - -
      - -
+     - -
      - 04_mutants.rst
    * - 05
      - clock trees, global route
@@ -76,6 +104,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - -
      - 46,493
+     - -
      - 05_clock_tree.rst
    * - 06
      - detailed route, run 05 database
@@ -85,6 +114,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 241 (stalled)
      - 46,493
+     - -
      - 06_detailed_route.rst
    * - 07
      - clock trees at global route, four trials
@@ -92,6 +122,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - +0.01 before repair (last trial)
      - 0
+     - -
      - -
      - -
      - 07_clock_rework.rst
@@ -103,6 +134,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; 240,292 kit-deck markers
      - -
+     - -
      - 08_trial_signoff.rst
    * - 09
      - sign-off of the first make-built GDS
@@ -111,6 +143,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - -0.46 (slow, line ring)
      - 0
      - 0 router
+     - -
      - -
      - 09_routed_signoff.rst
    * - 10
@@ -121,6 +154,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; 226,028 Metal1 markers inside the SRAMs
      - 53,103
+     - 837,233 um2, die 2.487 x 2.651 mm
      - 10_final_signoff.rst
    * - 11
      - cut rows, post-route ECO, full sign-off
@@ -130,6 +164,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; 2 Metal5 minimum-area markers on the clock trunk
      - 52,728
+     - 840,029 um2
      - 11_cut_rows_eco.rst
    * - 12
      - run 11's misses repaired in the flow; sign-off stopped in its DRC
@@ -139,6 +174,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; kit-deck DRC unfinished
      - 52,704
+     - 839,507 um2
      - 12_clean_signoff_checks.rst
    * - 13
      - ``make signoff`` from a fresh clone, recorded: SIGNOFF PASS
@@ -147,7 +183,8 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - +0.055 (worst over modes and corners)
      - 0
      - 0 router; kit-deck DRC passes
-     - 52,704
+     - 52,704 placed, 40,459 synthesized
+     - 839,507 um2, die 6.593 mm2
      - 13_clean_checkout_signoff.rst
    * - 14
      - ``make gds`` with ``scan_en`` timed in shift and capture; slack run only
@@ -157,6 +194,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; kit-deck DRC not run
      - 52,704
+     - -
      - 14_scan_enable_and_trunk.rst
    * - 15
      - ``make signoff`` from a fresh clone, trunk rule at the layer's spacing; stopped in the sign-off
@@ -166,6 +204,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; kit-deck DRC not run
      - 52,707
+     - -
      - 15_trunk_rule.rst
    * - 16
      - ``make signoff`` from a fresh clone, ``scan_en`` tree upsized: SIGNOFF FAIL on port skew in shift and capture
@@ -175,6 +214,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; kit-deck DRC passes
      - 52,712
+     - -
      - 16_scan_enable_timed.rst
    * - 17
      - ``make signoff`` from a fresh clone after the closure fixes, recorded: SIGNOFF PASS
@@ -184,6 +224,7 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - 0
      - 0 router; kit-deck DRC passes
      - 52,712
+     - 845,991 um2, die 6,593,037 um2
      - 17_closure_signoff.rst
    * - 18
      - release 1.0: ``make signoff SIGNOFF_FLAGS=--release`` from a fresh clone, hand-off views built: SIGNOFF PASS, ``record`` 20 of 20
@@ -192,5 +233,6 @@ the figure does not exist at that stage. The RTL was frozen with run 10.
      - +0.030 (bist, fast)
      - 0
      - 0 router; kit-deck DRC passes
-     - 52,712
+     - 52,712 placed, 40,459 synthesized (40,406 logic)
+     - 845,991 um2, die 6,593,037 um2
      - 18_release_1_0.rst

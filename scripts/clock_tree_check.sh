@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------------------
-# clock_tree_check.sh   Insertion, skew and shift edges at both corners
+# clock_tree_check.sh   Insertion, skew, shift edges, listed port registers
 # ------------------------------------------------------------------------------
 
 # scripts/clock_tree_check.sh [DESIGN.odb]
@@ -9,9 +9,10 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/results/6_final.odb}
+config=${CLOCK_CONFIG:-$root/signoff/dfp.toml}
 flow_out=${FLOW_OUT:-$root/build/flow}
 out=${CLOCK_CHECK_OUT:-$root/build/own_checks/clock_tree_check}
-jobs=2
+jobs=${CLOCK_JOBS:-2}
 
 fail() {
     echo "FAIL  clock tree check: $*"
@@ -21,6 +22,7 @@ trap 'fail "stopped at line $LINENO of clock_tree_check.sh"' ERR
 
 [[ -f $design ]] || fail "no design $design"
 [[ -f $flow_out/orfs_files.tcl ]] || fail "no $flow_out/orfs_files.tcl"
+[[ -f $config ]] || fail "no sign-off configuration $config"
 
 rm -rf "$out"
 mkdir -p "$out"
@@ -46,17 +48,46 @@ done
 # Limits
 # ------------------------------------------------------------------------------
 
-python3 - "$out" <<'EOF' || exit 1
+python3 - "$out" "$root" "$config" <<'EOF' || exit 1
 import collections
 import pathlib
+import re
 import sys
+import tomllib
 
 INSERTION_LIMIT = 3.5
 SKEW_LIMIT = 0.6
 EDGE_SHARE_LIMIT = 30.0
 
 out = pathlib.Path(sys.argv[1])
+root = pathlib.Path(sys.argv[2])
 misses = []
+
+
+# Registers clocked apart, from the configuration and its includes
+def offset_names(path, seen):
+    if path in seen:
+        return []
+    seen.add(path)
+    try:
+        data = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise SystemExit(f"FAIL  clock tree check: cannot read {path}: {error}")
+    includes = data.get("include", [])
+    if isinstance(includes, str):
+        includes = [includes]
+    names = []
+    for include in includes:
+        names += offset_names(root / include, seen)
+    for entry in data.get("timing", {}).get("offset", []):
+        names += entry["name"]
+    return names
+
+
+patterns = offset_names(pathlib.Path(sys.argv[3]), set())
+if not patterns:
+    raise SystemExit(f"FAIL  clock tree check: no [[timing.offset]] names in {sys.argv[3]} or its includes")
+listed_name = re.compile("|".join(".*".join(map(re.escape, pattern.split("*"))) for pattern in patterns))
 
 
 PERIODS = {"clk_core": 8.695, "cam_clk": 10.0, "map_clk": 10.0, "spi_sclk": 40.0}
@@ -125,12 +156,17 @@ for corner in ("slow", "fast"):
     if insertion > INSERTION_LIMIT:
         misses.append(f"{corner}: clk_core insertion {insertion:.3f} ns from the port")
 
-    # Port registers within 2% of the period or 300 ps of their clock's
-    # mean arrival, 3% or 500 ps at a macro. Sign-off's own port skew
-    # item excuses every core register, which shift staggers by design.
+    # Listed port registers, within 2% of the period or 300 ps of their
+    # clock's mean arrival (3% or 500 ps at a macro). The [[timing.offset]]
+    # names take no mode, so sign-off's port skew item passes over these in
+    # function mode too. The mean counts every port register on the clock.
     names = port_registers[("func", corner)]
     if not names:
         raise SystemExit(f"FAIL  clock tree check: no function-mode port register at the {corner} corner")
+    listed = {name for name in names if listed_name.fullmatch(name)}
+    if not listed:
+        raise SystemExit(f"FAIL  clock tree check: none of the {len(names)} function-mode port registers "
+                         f"is listed, so this item holds nothing")
     by_clock = collections.defaultdict(list)
     for kind, clock, group, name, time in registers:
         if name.rsplit("/", 1)[0] in names:
@@ -140,15 +176,19 @@ for corner in ("slow", "fast"):
                          f"{sum(len(found) for found in by_clock.values())} with an arrival")
     for clock, found in sorted(by_clock.items()):
         mean = sum(time for _, _, time in found) / len(found)
-        worst = max(found, key=lambda entry: abs(entry[2] - mean))
+        held = [entry for entry in found if entry[1].rsplit("/", 1)[0] in listed]
+        if not held:
+            print(f"  {clock:<10} port registers {len(found):>4}, none listed")
+            continue
+        worst = max(held, key=lambda entry: abs(entry[2] - mean))
         limit = max(0.02 * PERIODS[clock], 0.3)
         macro_limit = max(0.03 * PERIODS[clock], 0.5)
-        over = [name for kind, name, time in found
+        over = [name for kind, name, time in held
                 if abs(time - mean) > (macro_limit if kind == "macro" else limit)]
-        print(f"  {clock:<10} port registers {len(found):>4}, mean {mean:.3f} ns, "
-              f"farthest {worst[1]} at {worst[2]:.3f} ns (limit {limit:.3f} ns)")
+        print(f"  {clock:<10} port registers {len(found):>4}, {len(held)} listed, mean {mean:.3f} ns, "
+              f"farthest listed {worst[1]} at {worst[2]:.3f} ns (limit {limit:.3f} ns)")
         if over:
-            misses.append(f"{corner}: {len(over)} {clock} port registers beyond {limit:.3f} ns of the mean, "
+            misses.append(f"{corner}: {len(over)} listed {clock} port registers beyond {limit:.3f} ns of the mean, "
                           f"{worst[1]} at {worst[2] - mean:+.3f} ns")
 
 for corner in ("slow", "fast"):
@@ -186,5 +226,5 @@ for miss in misses:
 if misses:
     print(f"FAIL  clock tree check: {len(misses)} misses")
     sys.exit(1)
-print("PASS  clock tree check: insertion, skew per group and domain, and shift edges at both corners")
+print("PASS  clock tree check: insertion, skew per group and domain, shift edges and listed port registers at both corners")
 EOF

@@ -3,9 +3,11 @@
 # ------------------------------------------------------------------------------
 
 # Writes a copy of the final database in which the first register behind
-# cam_data[0] takes its clock through four more delay cells, about 2 ns
-# late at the slow corner. `make clock-tree-fault` expects
-# scripts/clock_tree_check.sh to fail its port register item on the copy.
+# spi_mosi takes its clock through four more delay cells, about 2 ns late
+# at the slow corner. `make clock-tree-fault` expects
+# scripts/clock_tree_check.sh to fail its listed port register item on the
+# copy. The SPI registers are listed under [[timing.offset]], so sign-off's
+# port skew item leaves them to that script.
 #
 # Environment: FAULT_DB (final database), FAULT_OUT (database to write).
 
@@ -20,9 +22,10 @@ set db [odb::dbDatabase_create]
 odb::read_db $db $::env(FAULT_DB)
 set block [[$db getChip] getBlock]
 
-# First flop behind the pad, through buffers
-set net ""
-foreach iterm [[[$block findBTerm cam_data\[0\]] getNet] getITerms] {
+# First flop behind the pad, through buffers and gates
+set port spi_mosi
+set net  ""
+foreach iterm [[[$block findBTerm $port] getNet] getITerms] {
     set pin [$iterm getInst]
     if {[[$pin getMaster] isPad]} {
         set net [[$pin findITerm p2c] getNet]
@@ -33,24 +36,35 @@ set nets [list $net]
 while {$flop eq "" && [llength $nets]} {
     set next {}
     foreach net $nets {
+        if {[info exists seen($net)]} {
+            continue
+        }
+        set seen($net) 1
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![$iterm isInputSignal]} {
+            if {$flop ne "" || ![$iterm isInputSignal]} {
                 continue
             }
-            if {[$inst findITerm CLK] ne "NULL" && [[$iterm getMTerm] getName] eq "D"} {
-                set flop $inst
-                break
+            if {[$inst findITerm CLK] ne "NULL"} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    set flop $inst
+                }
+                continue
             }
-            if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} {
-                lappend next [[$inst findITerm X] getNet]
+            if {[[$inst getMaster] isPad] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
             }
         }
     }
     set nets $next
 }
 if {$flop eq ""} {
-    puts "late_port_register: no register behind cam_data\[0\]"
+    puts "late_port_register: no register behind $port"
     exit 1
 }
 

@@ -1,0 +1,60 @@
+# ------------------------------------------------------------------------------
+# dfp_rev2.toml   Sign-off configuration of revision 2
+# ------------------------------------------------------------------------------
+
+include = ["signoff/dfp_rev2.limits.toml", "signoff/chip.toml", "signoff/scan_ports_rev2.toml"]
+design  = "eco/design.json"
+
+[vars]
+results = "build/rev2/flow/results"
+
+[files]
+synth = "$results/1_synth.v"
+odb   = "$results/6_final.odb"
+gds   = "$results/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# The ECO against the released database
+# ------------------------------------------------------------------------------
+
+# Kept: the chip's ports, pins, pad order and outline, and every start cell
+# in its place. The logic, netlist and base layers change with the new
+# function. The clock tree gains the new flops and lockup latches as sinks,
+# and the new leaf buffers that serve them.
+[frozen]
+start  = "build/flow/results/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["FILLER_*", "u_core/u_regs/_1871_", "u_core/u_regs/_1872_",
+          "u_core/u_regs/ref_capture*", "u_core/u_reference/capture_running*", "u_core/u_reference/word_waiting*",
+          "u_core/u_reference/even_entry*", "u_core/u_reference/odd_entry_held*",
+          "u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*",
+          "eco_clock_leaf_*", "scan_lockup_eco_*"]
+reason = "fillers make room for the new cells and are restored elsewhere; the old driver of CONTROL's capture enable reads nothing once the ECO replaces it; the 72 new flops and the lockup latches are new clock sinks, on leaves with room or on new leaf buffers"
+
+# ECO size, set from the plan: about 70 flops with their logic, repair and
+# fill around them
+[[goal]]
+figure = "cells_added"
+max    = 2000
+
+[[goal]]
+figure = "cells_removed"
+max    = 1500
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 1500
+
+# ------------------------------------------------------------------------------
+# Scan enable
+# ------------------------------------------------------------------------------
+
+# The listing of the shared settings names whole units; the map FIFO's core
+# side is named register by register, and revision 2 adds two registers there
+[[timing.offset]]
+name   = ["u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*"]
+reason = "core group 5 registers of the map FIFO's write side that revision 2 adds; like the rest of that group they shift on their own staggered edge"
