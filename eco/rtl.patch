@@ -202,7 +202,7 @@ diff -ruN a/rtl/map_output.sv b/rtl/map_output.sv
      always_ff @(posedge core_clock or negedge core_reset_n) begin
 diff -ruN a/rtl/reference_subtract.sv b/rtl/reference_subtract.sv
 --- a/rtl/reference_subtract.sv	2026-12-24 09:02:05.112037881 +0000
-+++ b/rtl/reference_subtract.sv	2026-12-24 09:02:18.740951572 +0000
++++ b/rtl/reference_subtract.sv	2026-12-24 10:44:57.970325508 +0000
 @@ -24,6 +24,9 @@
      input  logic [31:0] host_wdata,
      output logic        host_done,
@@ -236,7 +236,7 @@ diff -ruN a/rtl/reference_subtract.sv b/rtl/reference_subtract.sv
 +    assign capture_start  = capture_armed & ~capture_running & in_valid & in_frame_start & ~clear;
 +    assign capture_even   = (capture_running | capture_start) & in_valid & ~sample_column[0];
 +    assign capture_odd    = capture_running & in_valid & sample_column[0];
-+    assign capture_write  = capture_running & ((capture_odd & ~slot_odd) | word_waiting);
++    assign capture_write  = capture_running & capture_armed & ((capture_odd & ~slot_odd) | word_waiting);
 +    assign capture_done   = capture_write & (request_address == 9'd511);
 +    assign odd_entry_word = word_waiting ? odd_entry_held : {in_amplitude, in_phase};
 +

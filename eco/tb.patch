@@ -9,22 +9,23 @@ diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
  
      // ------------------------------------------------------------------------
      // Sweeps and waits (ns)
-@@ -75,6 +76,14 @@
+@@ -75,6 +76,15 @@
      localparam int  SHORT_LINE_MARGIN       = 16;
      localparam int  STALL_LINE_MARGIN       = -48;
  
 +    // Reference capture
 +    localparam int  SHORT_CAPTURE_PIXELS    = 600;
 +    localparam int  LONG_CAPTURE_PIXELS     = 1060;
-+    localparam int  CAPTURE_WAIT_NS         = 3000;
++    localparam real CAPTURE_WAIT_NS         = 3000.0;
 +    localparam real FLUSH_CAM_NS            = 250.0;
++    localparam real PIPELINE_CORE_NS        = 200.0;
 +    localparam real RUNNING_CAM_NS          = 150.0;
 +    localparam int  END_SWEEP_CYCLES        = 256;
 +
      localparam int  BIST_ABORT_CYCLES       = 2000;
      localparam int  BIST_EXTRA_LINES        = 28;
      localparam int  TEST_MODE_COMMAND_CYCLES = 16;
-@@ -115,7 +124,8 @@
+@@ -115,7 +125,8 @@
      localparam logic [6:0] REG_BIST_RESULT   = 7'h0D;
      localparam logic [6:0] REG_FIR_COEFF     = 7'h10;
  
@@ -34,7 +35,7 @@ diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
  
      localparam logic [6:0] DUMP_REGISTERS [6] = '{REG_CONTROL, REG_STATUS, REG_ERRORS, REG_LINE_STALL,
                                                   REG_FRAME_COUNT, REG_REF_ADDR};
-@@ -124,6 +134,7 @@
+@@ -124,6 +135,7 @@
      localparam logic [31:0] CAPTURE_EN       = 32'h1;
      localparam logic [31:0] CORE_RESET       = 32'h2;
      localparam logic [31:0] CAMERA_RESET     = 32'h4;
@@ -42,7 +43,7 @@ diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
  
      // STATUS
      localparam int  REF_VALID                = 0;
-@@ -301,6 +312,26 @@
+@@ -301,6 +313,26 @@
              return 1;
          endfunction
  
@@ -69,7 +70,7 @@ diff -ruN a/tb/bench_pkg.sv b/tb/bench_pkg.sv
          // Working registers
          function automatic int taps();
              return config_word[4];
-@@ -322,6 +353,119 @@
+@@ -322,6 +354,119 @@
      endclass
  
      // ------------------------------------------------------------------------
@@ -209,7 +210,7 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
          expect_reg(REG_CONTROL, 0, "CONTROL after writing unlisted bits");
          wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, "flush after the soft resets");
          expect_reg(REG_ERRORS, 0, "ERRORS ahead of a refused write");
-@@ -1281,6 +1282,582 @@
+@@ -1281,6 +1282,619 @@
      endtask
  
      // ------------------------------------------------------------------------
@@ -483,6 +484,37 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
 +        set_cam_period(CAM_PERIOD_NS);
 +    endtask
 +
++    // An arm while the frame start of a line already taken is still in the
++    // pipeline. A slow core clock stretches the pipeline's latency past the
++    // two SPI words that clear CAPTURE_EN and arm, and cam_clk stays fast
++    // enough not to read as stopped at either core period.
++    task automatic capture_frame_in_pipeline();
++        stage = "capture arm while a frame start is in the pipeline";
++        set_cam_period(FLUSH_CAM_NS);
++        camera.stop_after_line = 0;
++        enable_capture();
++        receiver.expect_frame(noglass, 0);
++        frame_sent = 1'b0;
++        fork
++            begin
++                camera.send_frame(noglass, 0);
++                frame_sent = 1'b1;
++            end
++        join_none
++        camera.wait_line(0);
++        core_period_ns = PIPELINE_CORE_NS;
++        spi.write_burst(REG_CONTROL, '{32'h0, REF_CAPTURE});
++        core_period_ns = function_period_ns;
++        expect_accepted("arm while a frame start is in the pipeline");
++        expect_reg(REG_CONTROL, REF_CAPTURE, "CONTROL after an arm while a frame start is in the pipeline");
++        wait (frame_sent);
++        expect_captured(CAPTURE_WAIT_NS, "capture of the frame whose start was in the pipeline");
++        read_back(noglass.reference, REF_ENTRIES - 16, 32, "capture of the frame whose start was in the pipeline, ends");
++        note("capture: arm while a frame start was in the pipeline accepted, that frame's first line captured");
++        camera.stop_after_line = -1;
++        set_cam_period(CAM_PERIOD_NS);
++    endtask
++
 +    // Lines of other lengths: the short one is padded, the long one cut
 +    task automatic capture_line_lengths();
 +        int          samples [REF_ENTRIES];
@@ -562,12 +594,14 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
 +    task automatic capture_resets();
 +        logic [31:0] bits [2];
 +        string       names [2];
++        string       what;
 +
 +        bits  = '{CORE_RESET, CAMERA_RESET};
 +        names = '{"CORE_RESET", "CAMERA_RESET"};
 +        for (int k = 0; k < 3; k++) begin
-+            stage = $sformatf("capture %s in the captured line", k < 2 ? names[k] : "rst_n");
-+            arm_capture(stage);
++            what = $sformatf("%0s in the captured line", k < 2 ? names[k] : "rst_n");
++            stage = {"capture ", what};
++            arm_capture(what);
 +            receiver.expect_frame(noglass, 0);
 +            frame_sent = 1'b0;
 +            fork
@@ -590,25 +624,26 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
 +                release_reset();
 +                receiver.expect_frame(noglass, 0);
 +            end
-+            expect_reg(REG_CONTROL, 0, {stage, ": CONTROL, first access"});
-+            expect_reg(REG_STATUS, 0, {stage, ": REF_VALID"}, 32'h1 << REF_VALID);
++            expect_reg(REG_CONTROL, 0, {what, ": CONTROL, first access"});
++            expect_reg(REG_STATUS, 0, {what, ": REF_VALID"}, 32'h1 << REF_VALID);
 +            wait (frame_sent);
 +            #(DRAIN_LINE_TIMES * line_time_ns());
-+            expect_reg(REG_CONTROL, 0, {stage, ": CONTROL after the frame"});
-+            expect_reg(REG_STATUS, 0, {stage, ": REF_VALID after the frame"}, 32'h1 << REF_VALID);
-+            expect_reg(REG_ERRORS, 0, {stage, ": ERRORS"});
++            expect_reg(REG_CONTROL, 0, {what, ": CONTROL after the frame"});
++            expect_reg(REG_STATUS, 0, {what, ": REF_VALID after the frame"}, 32'h1 << REF_VALID);
++            expect_reg(REG_ERRORS, 0, {what, ": ERRORS"});
 +            note($sformatf("capture: %s in mid-capture ended it, REF_CAPTURE and REF_VALID 0, no result",
 +                           k < 2 ? names[k] : "rst_n"));
 +        end
 +        configure(noglass);
 +
-+        stage = "capture rst_n while armed";
-+        arm_capture(stage);
++        what = "rst_n while armed";
++        stage = {"capture ", what};
++        arm_capture(what);
 +        assert_reset();
 +        #(RESET_LENGTH_NS);
 +        release_reset();
-+        expect_reg(REG_CONTROL, 0, {stage, ": CONTROL, first access"});
-+        expect_reg(REG_STATUS, 0, {stage, ": REF_VALID"}, 32'h1 << REF_VALID);
++        expect_reg(REG_CONTROL, 0, {what, ": CONTROL, first access"});
++        expect_reg(REG_STATUS, 0, {what, ": REF_VALID"}, 32'h1 << REF_VALID);
 +        configure(noglass);
 +        note("capture: rst_n while armed, REF_CAPTURE and REF_VALID 0");
 +    endtask
@@ -619,40 +654,42 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
 +        logic [31:0] bits [2];
 +        logic [31:0] value;
 +        logic [31:0] marker;
++        string       what;
 +
 +        bits = '{CORE_RESET, CAMERA_RESET};
 +        foreach (bits[k]) begin
-+            stage = $sformatf("capture E5, cam_clk stopped, read-modify-write to %s", hex32(REF_CAPTURE | bits[k]));
++            what = $sformatf("E5 read-modify-write to %s", hex32(REF_CAPTURE | bits[k]));
++            stage = {"capture ", what, " with cam_clk stopped"};
 +            marker = 32'h0A5A_0000 | 32'(k);
 +            stop_cam_clock();
 +            #((CLOCK_STOP_CORE_CYCLES + 8) * core_period_ns);
 +            write_reg(REG_REF_ADDR, 0);
 +            write_reg(REG_REF_DATA, marker);
 +            write_reg(REG_REF_ADDR, 0);
-+            arm_capture(stage);
-+            expect_reg(REG_STATUS, 32'h1 << CAMERA_CLOCK_STOPPED, {stage, ": STATUS"},
++            arm_capture(what);
++            expect_reg(REG_STATUS, 32'h1 << CAMERA_CLOCK_STOPPED, {what, ": STATUS"},
 +                       32'h1 << CAMERA_CLOCK_STOPPED | 32'h1 << REF_VALID);
 +            refused_write(REG_REF_DATA, ~marker, REF_CAPTURE, 0, 0, "REF_DATA write while armed with cam_clk stopped");
 +            #(CAPTURE_WAIT_NS);
-+            expect_reg(REG_CONTROL, REF_CAPTURE, {stage, ": CONTROL, capture waiting"});
++            expect_reg(REG_CONTROL, REF_CAPTURE, {what, ": CONTROL, capture waiting"});
 +
 +            read_reg(REG_CONTROL, value);
 +            write_reg(REG_CONTROL, value | bits[k]);
-+            expect_accepted({stage, ": soft reset"});
-+            expect_reg(REG_CONTROL, bits[k], {stage, ": CONTROL with the soft reset held"});
-+            expect_reg(REG_STATUS, 0, {stage, ": REF_VALID"}, 32'h1 << REF_VALID);
++            expect_accepted({what, ": soft reset"});
++            expect_reg(REG_CONTROL, bits[k], {what, ": CONTROL with the soft reset held"});
++            expect_reg(REG_STATUS, 0, {what, ": REF_VALID"}, 32'h1 << REF_VALID);
 +            read_reg(REG_CONTROL, value);
 +            write_reg(REG_CONTROL, value & ~bits[k]);
-+            expect_reg(REG_CONTROL, 0, {stage, ": CONTROL after the soft reset"});
-+            wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, {stage, ": flush"});
++            expect_reg(REG_CONTROL, 0, {what, ": CONTROL after the soft reset"});
++            wait_status(FLUSH_BUSY, 1'b0, FLUSH_TIMEOUT_NS, {what, ": flush"});
 +
 +            // The frame after must not be captured
 +            align_cam_clock(2.0);
 +            receiver.expect_frame(noglass, 0);
 +            camera.send_frame(noglass, 0);
-+            expect_reg(REG_STATUS, 0, {stage, ": REF_VALID after a frame"}, 32'h1 << REF_VALID);
-+            expect_reg(REG_REF_DATA, marker, {stage, ": entry 0 after a frame"});
-+            expect_reg(REG_ERRORS, 0, {stage, ": ERRORS"});
++            expect_reg(REG_STATUS, 0, {what, ": REF_VALID after a frame"}, 32'h1 << REF_VALID);
++            expect_reg(REG_REF_DATA, marker, {what, ": entry 0 after a frame"});
++            expect_reg(REG_ERRORS, 0, {what, ": ERRORS"});
 +            note($sformatf("capture: E5, arm waited with cam_clk stopped, %s accepted and ended it, entry 0 kept",
 +                           hex32(REF_CAPTURE | bits[k])));
 +        end
@@ -779,6 +816,7 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
 +        capture_enable_in_line();
 +        capture_after_frame();
 +        capture_parities();
++        capture_frame_in_pipeline();
 +        capture_line_lengths();
 +        capture_running_refusals();
 +        capture_resets();
@@ -792,7 +830,7 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
      // Run: shift
      // ------------------------------------------------------------------------
  
-@@ -1454,6 +2031,7 @@
+@@ -1454,6 +2068,7 @@
              "bist":       watchdog_ns = 4.0e6;
              "bist_fault": watchdog_ns = 1.0e6;
              "shift":      watchdog_ns = 3.0e6;
@@ -800,7 +838,7 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
              default:      watchdog_ns = 1.0e3;
          endcase
          fork
-@@ -1471,7 +2049,15 @@
+@@ -1471,7 +2086,15 @@
          // rst_n starts high for a few cycles of every clock, so that the
          // reset synchronizers rise and the first assertion is an edge at
          // every asynchronous reset. Zero-initialized flops see none otherwise.
@@ -816,7 +854,7 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
          case (test_name)
              "workload":   run = 1;
              "throughput": run = 2;
-@@ -1482,6 +2068,7 @@
+@@ -1482,6 +2105,7 @@
              "bist":       run = 7;
              "bist_fault": run = 8;
              "shift":      run = 9;
@@ -824,7 +862,7 @@ diff -ruN a/tb/dfp_tb.sv b/tb/dfp_tb.sv
              default: begin
                  error({"unknown +test=", test_name});
                  finish_run();
-@@ -1502,5 +2089,6 @@
+@@ -1502,5 +2126,6 @@
      initial begin wait (run == 7); run_bist();       finish_run(); end
      initial begin wait (run == 8); run_bist_fault(); finish_run(); end
      initial begin wait (run == 9); run_shift();      finish_run(); end

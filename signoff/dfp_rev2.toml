@@ -28,7 +28,7 @@ except = ["FILLER_*", "u_core/u_regs/_1871_", "u_core/u_regs/_1872_",
           "u_core/u_regs/ref_capture*", "u_core/u_reference/capture_running*", "u_core/u_reference/word_waiting*",
           "u_core/u_reference/even_entry*", "u_core/u_reference/odd_entry_held*",
           "u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*",
-          "eco_clock_leaf_*", "scan_lockup_eco_*"]
+          "eco_clock_leaf_*"]
 reason = "fillers make room for the new cells and are restored elsewhere; the old driver of CONTROL's capture enable reads nothing once the ECO replaces it; the 72 new flops and the lockup latches are new clock sinks, on leaves with room or on new leaf buffers"
 
 # ECO size, set from the plan: about 70 flops with their logic, repair and

@@ -364,7 +364,7 @@ set start          [and4 capture_start [andn capture_idle_armed $ref_capture $ca
 set capture_even   [and3 capture_even [or2 capture_active $capture_running $start] $in_valid \
                         [inv sample_column_even $column_odd]]
 set capture_odd    [and3 capture_odd $capture_running $in_valid $column_odd]
-set capture_write  [and2 capture_write $capture_running \
+set capture_write  [and3 capture_write $capture_running $ref_capture \
                         [or2 capture_slot [andn capture_odd_even_slot $capture_odd $slot_odd] $word_waiting]]
 set last_word      [and3 request_last [and4 request_last_low $request(0) $request(1) $request(2) $request(3)] \
                         [and4 request_last_high $request(4) $request(5) $request(6) $request(7)] $request(8)]
@@ -591,115 +591,143 @@ puts "ECO: $new_leaves new clock leaves"
 # Scan
 # ------------------------------------------------------------------------------
 
-# The new flops are shared out over the six chains in strips from west to
-# east, twelve to a chain, and each chain's share runs from its old tail by
-# nearest neighbour. A lockup latch on the launching flop's clock goes in
-# wherever the clock group changes, as in the stitcher.
-set latch_master [$db findMaster sg13g2_dllrq_1]
-set tie_master   [$db findMaster sg13g2_tiehi]
-
-# Lockup latches keep the release's name pattern, which the sign-off
-# configuration lists
-proc lockup_latch {name data_net clock_net near} {
-    set latch [odb::dbInst_create $::block $::latch_master $name]
-    set tie   [odb::dbInst_create $::block $::tie_master ${name}_tie]
-    lappend ::new_cells $latch $tie
-    set high  [odb::dbNet_create $::block eco_${name}_reset_b]
-    lassign [$near getLocation] x y
-    foreach cell [list $latch $tie] {
-        $cell setLocation $x $y
-        $cell setPlacementStatus PLACED
-    }
-    [$tie findITerm L_HI] connect $high
-    [$latch findITerm RESET_B] connect $high
-    [$latch findITerm D] connect $data_net
-    [$latch findITerm GATE_N] connect $clock_net
-    set q [odb::dbNet_create $::block eco_${name}_q]
-    [$latch findITerm Q] connect $q
-    return $q
-}
-
+# Each new flop joins a chain beside the nearest flop of that chain in its
+# own clock group, so that no chain changes group anew and no lockup latch
+# is needed. Appended at the chains' ends, the hops from the tails to the
+# new flops crossed the middle macro row, and detailed routing stalled at
+# 190 faults on TopMetal1 there (trial on the release database). The 72
+# flops are shared out twelve to a chain, the nearest pairs first.
 set chains 6
-set tails {}
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set gate [find_inst scan_out_gate_$chain]
-    set tail_net [pin_net $gate A]
-    lassign [[[driver_of $tail_net] getInst] getLocation] x y
-    lappend tails [list $x $chain]
-}
-set by_x {}
-foreach entry $new_flops {
-    lassign [[lindex $entry 0] getLocation] x y
-    lappend by_x [list $x [lindex $entry 0]]
-}
-set by_x [lsort -integer -index 0 $by_x]
-set share [expr {[llength $by_x] / $chains}]
-set extra [expr {[llength $by_x] % $chains}]
-
-# Chain file of revision 2: the release's, with each chain's new entries
-set chain_lines {}
+set elements {}
 set rank_of {}
+set header {}
 set channel [open $::env(ECO_CHAINS)]
 foreach line [split [string trimright [read $channel]] "\n"] {
-    lappend chain_lines $line
     if {[regexp {^group\s+(\d+)\s+\d+\s+\d+\s+(\S+)$} $line -> rank root]} {
         dict set rank_of $root $rank
-    } elseif {[regexp {^(\d+)\s+(\d+)\s} $line -> chain position]} {
-        set length($chain) [expr {$position + 1}]
+        lappend header $line
+    } elseif {[regexp {^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$} $line -> chain position kind group name]} {
+        dict lappend elements $chain [list $kind $group $name]
+    } else {
+        lappend header $line
     }
 }
 close $channel
 
-set first 0
-set latches 0
-foreach entry [lsort -integer -index 0 $tails] {
-    set chain [lindex $entry 1]
-    set count [expr {$share + ($chain < $extra)}]
-    set members {}
-    foreach item [lrange $by_x $first [expr {$first + $count - 1}]] {
-        lappend members [lindex $item 1]
+# Each chain's flops by group
+set anchors {}
+dict for {chain list} $elements {
+    foreach element $list {
+        lassign $element kind group name
+        if {$kind eq "flop"} {
+            dict lappend anchors "$chain $group" [$block findInst $name]
+        }
     }
-    incr first $count
+}
 
-    set gate     [find_inst scan_out_gate_$chain]
-    set data     [pin_net $gate A]
-    set previous [[driver_of $data] getInst]
-    set position $length($chain)
-    while {[llength $members]} {
-        lassign [$previous getLocation] px py
-        set next [lindex $members 0]
-        set next_distance -1
-        foreach flop $members {
-            lassign [$flop getLocation] x y
-            set distance [expr {abs($x - $px) + abs($y - $py)}]
-            if {$next_distance < 0 || $distance < $next_distance} {
-                set next $flop
-                set next_distance $distance
+proc nearest_anchor {chain group flop} {
+    lassign [$flop getLocation] x y
+    set best NULL
+    set best_distance 0
+    if {[dict exists $::anchors "$chain $group"]} {
+        foreach anchor [dict get $::anchors "$chain $group"] {
+            lassign [$anchor getLocation] ax ay
+            set distance [expr {abs($ax - $x) + abs($ay - $y)}]
+            if {$best eq "NULL" || $distance < $best_distance} {
+                set best $anchor
+                set best_distance $distance
             }
         }
-        set members [lsearch -all -inline -not -exact $members $next]
-        set previous_root [clock_root [$previous findITerm CLK]]
-        set root [clock_root [$next findITerm CLK]]
-        if {$previous_root ne $root} {
-            set name scan_lockup_eco_${chain}_$position
-            set data [lockup_latch $name $data [pin_net $previous CLK] $next]
-            lappend chain_lines "$chain  $position  lockup  [dict get $rank_of $previous_root]  $name"
-            incr position
-            incr latches
-        }
-        [$next findITerm SCD] connect $data
-        lappend chain_lines "$chain  $position  flop  [dict get $rank_of $root]  [$next getName]"
-        incr position
-        set data [pin_net $next Q]
-        set previous $next
     }
-    set gate_input [$gate findITerm A]
-    lappend left_nets [$gate_input getNet]
-    $gate_input disconnect
-    $gate_input connect $data
+    return [list $best $best_distance]
+}
+
+set pairs {}
+set flop_group {}
+foreach entry $new_flops {
+    set flop [lindex $entry 0]
+    set group [dict get $rank_of [clock_root [$flop findITerm CLK]]]
+    dict set flop_group $flop $group
+    for {set chain 0} {$chain < $chains} {incr chain} {
+        lassign [nearest_anchor $chain $group $flop] anchor distance
+        if {$anchor ne "NULL"} {
+            lappend pairs [list $distance $flop $chain $anchor]
+        }
+    }
+}
+set room {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    dict set room $chain [expr {[llength $new_flops] / $chains + ($chain < [llength $new_flops] % $chains)}]
+}
+set joined {}
+set behind {}
+foreach pair [lsort -integer -index 0 $pairs] {
+    lassign $pair distance flop chain anchor
+    if {[dict exists $joined $flop] || [dict get $room $chain] == 0} {
+        continue
+    }
+    dict set joined $flop $chain
+    dict incr room $chain -1
+    dict lappend behind "$chain [$anchor getName]" $flop
+}
+if {[dict size $joined] != [llength $new_flops]} {
+    error "[expr {[llength $new_flops] - [dict size $joined]}] new flops found no chain"
+}
+
+# Each anchor's new flops follow it by nearest neighbour, and the element
+# that followed the anchor, a flop, a lockup latch or the scan output's
+# gate, now follows the last of them.
+set chain_lines $header
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set list [dict get $elements $chain]
+    set order {}
+    for {set index 0} {$index < [llength $list]} {incr index} {
+        lassign [lindex $list $index] kind group name
+        lappend order [list $kind $group $name]
+        set key "$chain $name"
+        if {![dict exists $behind $key]} {
+            continue
+        }
+        set anchor [$block findInst $name]
+        if {$index + 1 < [llength $list]} {
+            set next [$block findInst [lindex $list [expr {$index + 1}] 2]]
+            set next_pin [$next findITerm [expr {[[$next getMaster] getName] eq "sg13g2_dllrq_1" ? "D" : "SCD"}]]
+        } else {
+            set next_pin [[find_inst scan_out_gate_$chain] findITerm A]
+        }
+        set data [pin_net $anchor Q]
+        set previous $anchor
+        set members [dict get $behind $key]
+        while {[llength $members]} {
+            lassign [$previous getLocation] px py
+            set follow [lindex $members 0]
+            set follow_distance -1
+            foreach flop $members {
+                lassign [$flop getLocation] x y
+                set distance [expr {abs($x - $px) + abs($y - $py)}]
+                if {$follow_distance < 0 || $distance < $follow_distance} {
+                    set follow $flop
+                    set follow_distance $distance
+                }
+            }
+            set members [lsearch -all -inline -not -exact $members $follow]
+            [$follow findITerm SCD] connect $data
+            lappend order [list flop [dict get $flop_group $follow] [$follow getName]]
+            set data [pin_net $follow Q]
+            set previous $follow
+        }
+        lappend left_nets [$next_pin getNet]
+        $next_pin disconnect
+        $next_pin connect $data
+    }
+    set position 0
+    foreach element $order {
+        lassign $element kind group name
+        lappend chain_lines "$chain  $position  $kind  $group  $name"
+        incr position
+    }
     puts "ECO: chain $chain has $position entries"
 }
-puts "ECO: $latches lockup latches"
 
 set channel [open [file join $flow_out scan_chains.txt] w]
 puts $channel [join $chain_lines "\n"]
