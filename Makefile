@@ -41,8 +41,17 @@ mutants:
 # Continuous integration
 # ------------------------------------------------------------------------------
 
-ci: model-check unit reset-sweep mutant-proofs mutants check-floorplan check-floorplan-fault handoff-pinout-fault early \
-    rev2-mutants rev2-early
+# Release 1.0's checks and revision 2's run side by side, each in order
+.PHONY: ci-release ci-rev2
+.NOTPARALLEL: ci-release ci-rev2
+
+ci:
+	$(MAKE) --no-print-directory -j2 --output-sync=target ci-release ci-rev2
+
+ci-release: model-check unit reset-sweep mutant-proofs mutants check-floorplan check-floorplan-fault \
+    handoff-pinout-fault early
+
+ci-rev2: rev2-mutants rev2-early
 
 early: place
 	$(SIGNOFF) run signoff/dfp.toml --early $(PLACED_ODB) --out build/signoff/early
@@ -525,6 +534,15 @@ rev2-gds: rev2-eco
 	@ln -sf ../6_final.gds $(REV2_FLOW)/results/6_final.gds
 	@ln -sf $(REV2_NETLIST) $(REV2_FLOW)/results/1_synth.v
 	@cat $(REV2_FLOW)/report_6_final_slow.txt $(REV2_FLOW)/report_6_final_fast.txt
+
+# Pictures for the run records: the routed chip of revision 2, and the same
+# die with the ECO's cells alone
+.PHONY: rev2-pictures
+rev2-pictures: rev2-gds
+	env ECO_DB=$(REV2_FINAL_ODB) ECO_START_CELLS=$(REV2_FLOW)/start_cells.txt ECO_PICTURE=$(REV2_FLOW)/layout_eco.png \
+	    TMPDIR=/tmp QT_QPA_PLATFORM=offscreen openroad -exit -no_init -threads 2 eco/scripts/eco_picture.tcl
+	cp $(REV2_FLOW)/layout_final.png runs/layout_rev2.png
+	cp $(REV2_FLOW)/layout_eco.png runs/layout_rev2_eco.png
 
 # CI's early check on the synthesized netlist, before scan is stitched
 rev2-early: rev2-synth

@@ -226,3 +226,86 @@ weaknesses found behind its SIGNOFF PASS.
      - this table
      - done (run 18)
 
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 was read as a hand-off, and a clean-checkout sign-off run of it
+was compared with the README. These are its findings.
+
+.. list-table:: Findings of the review of release 1.0
+   :header-rows: 1
+   :widths: 5 8 30 30 30 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - J1
+     - medium
+     - the ``[[timing.offset]]`` listing names ``u_core/*``, so the command's port skew item judges no core register in any mode, and a camera input register placed 0.5 ns late passes it in function mode
+     - the listing leaves out the camera group and core group 3, which share the shift edge nearest the mean arrival, so the command holds the camera port registers in every mode; the listing takes no modes, and the SPI group shifts 6.8 ns before the mean, so ``scripts/clock_tree_check.sh`` holds the 48 SPI port registers alone
+     - the ``clocks`` item with the narrowed listing; ``clock-tree-fault`` must fail on a late SPI input register
+     - ``signoff run --only clocks`` on the release database: 20 of 20 items, shift 0.424 ns and capture 0.349 ns of 1.2 ns, function 0.107 ns and BIST 0.470 ns of 0.5 ns at the slow corner; with no core register listed, shift fails at 6.957 ns. The whole run is run 19
+   * - J2
+     - low
+     - the run table has no area column
+     - ``runs/index.rst`` gives the standard-cell area and the die where a run's record or the sign-off figures have them
+     - the run table
+     - done
+   * - J3
+     - low
+     - the synthesized cell count reads 40,227, 40,459 and 40,406 in different places, with no cause for the moves
+     - the README names run 18's counts: 40,406 cells in the netlist's units, 40,459 for the sign-off figure ``synth_cells`` with the 53 signal pads; the run table gives the 259-cell rise from run 01, 84 of it from the clock gates' reset change of run 11
+     - the README row names one run
+     - done
+
+5 Review of revision 2
+======================
+
+The plan of revision 2 was worked through by reading before the RTL was
+written. Each failing case below is a case of the revision 2 bench's
+``capture`` run, made to happen from the pins.
+
+.. list-table:: Findings of the review of revision 2
+   :header-rows: 1
+   :widths: 5 8 30 30 30 12
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - E1
+     - high
+     - with short line blanking, entry 1,023 is written after line 1 has started; ``CAPTURE_EN`` set during line 1 lets the camera side take lines 2 to 4 with no frame start, and their rows leave on the map bus built on a half-written reference; ``CONTROL`` = 0x9 is accepted
+     - results are dropped by frame, from the captured frame's start at the filter's result write to the next frame start; a write that sets ``CAPTURE_EN`` and ``REF_CAPTURE`` together is refused
+     - bench ``capture``: ``CAPTURE_EN`` set during line 1 of the captured frame, the camera side seen taking line 3, no result of that frame on the bus; 0x9 refused with ``REF_VALID`` 0 and 1
+     - passes (``make rev2-bench``, 17 of 17 runs)
+   * - E2
+     - medium
+     - ``CAPTURE_EN`` cleared in a frame's last lines and the arm 1.6 us later: a drop that starts at the arm cuts a row
+     - the drop starts at the captured frame's own frame start
+     - bench ``capture``: ``CAPTURE_EN`` cleared in the last line of a 9-line frame, the arm 1.7 us later; that frame's rows leave whole
+     - passes (``make rev2-bench``)
+   * - E3
+     - medium
+     - all new flops join the chain end nearest the holding register, and that chain grows by 4%
+     - the 72 new flops are shared out twelve to a chain, each beside the nearest flop of its own clock group in that chain; the chain file and ``signoff/scan_ports_rev2.toml`` are written again
+     - the ECO stage's chain lengths, the scan shift simulation through every chain on the final netlist
+     - ECO trial on the release database: every chain 12 flops longer, no new lockup latch; the shift simulation runs in run 19
+   * - E4
+     - low
+     - the odd entry waiting for its write slot is overwritten by the next pixel in about half the words
+     - both entries of a waiting word are held, 64 data flops
+     - bench ``capture``: two full read-backs with pixels back to back, the camera clock restarted on opposite core-cycle parities
+     - passes (``make rev2-bench``)
+   * - E5
+     - low
+     - with a capture armed and ``cam_clk`` stopped, a read-modify-write of ``CONTROL`` (0x8 to 0xA) is refused, so the soft reset never happens
+     - a ``CONTROL`` write that sets either soft reset is accepted whatever its bit 3, and ends the capture
+     - bench ``capture``: armed with ``cam_clk`` stopped, 0x8 to 0xA and 0x8 to 0xC accepted and ending the capture
+     - passes (``make rev2-bench``)

@@ -454,8 +454,9 @@ waiting word are held: 64 data flops.
 
 The capture starts with the first frame start that reaches the reference
 unit after the arm, writes entries 0 to 1,023 of that line, and ends with the
-write of the last word. A soft reset ends it through the ``CONTROL`` bit, and
-the pipeline clear stops the unit in the same cycle.
+write of the last word. A word is written only while ``REF_CAPTURE`` is set,
+so a soft reset that clears the bit stops the writes in the same cycle, and
+entry 1,023 is never written without ``REF_VALID`` being set.
 
 The frame start is taken at the filter's input and delayed by the four
 stages from the filter's input to its result, so at the result register it

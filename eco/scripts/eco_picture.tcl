@@ -2,15 +2,16 @@
 # eco_picture.tcl   Picture of the die with the ECO's cells alone
 # ------------------------------------------------------------------------------
 
-# Every standard cell that the ECO did not add is taken out of a scratch
-# copy of the final database, so that pads, macros and the new cells remain.
+# Every standard cell of the released database, and every filler, is taken
+# out of a scratch copy of the final database, so that pads, macros and the
+# cells that the ECO and its repair added remain.
 read_db $::env(ECO_DB)
 set block [ord::get_db_block]
 
-set keep {}
-set channel [open $::env(ECO_CELLS)]
+set released {}
+set channel [open $::env(ECO_START_CELLS)]
 foreach name [split [string trim [read $channel]] "\n"] {
-    dict set keep $name 1
+    dict set released $name 1
 }
 close $channel
 
@@ -20,7 +21,7 @@ foreach inst [$block getInsts] {
     if {[$master isBlock] || [$master isPad] || [string match PAD* [$master getType]]} {
         continue
     }
-    if {[dict exists $keep [$inst getName]]} {
+    if {![dict exists $released [$inst getName]] && [$master getType] ne "CORE_SPACER"} {
         incr kept
         continue
     }
@@ -28,7 +29,7 @@ foreach inst [$block getInsts] {
 }
 puts "ECO picture: $kept new cells"
 if {!$kept} {
-    error "no cell of $::env(ECO_CELLS) is in $::env(ECO_DB)"
+    error "$::env(ECO_DB) holds no cell beyond those of $::env(ECO_START_CELLS)"
 }
 
 save_image -resolution 5 -display_option {Nets/Signal false} -display_option {Nets/Power false} \

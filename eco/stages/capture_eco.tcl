@@ -239,16 +239,21 @@ proc macro_pin_patch {macro pin new_net} {
 # Fillers
 # ------------------------------------------------------------------------------
 
-# The fill stage puts every filler that still fits back in its place
+# The fill stage puts every filler that still fits back in its place,
+# and the released cells are listed for the picture of the ECO's cells.
 set fillers 0
 set channel [open [file join $flow_out start_fillers.txt] w]
+set names [open [file join $flow_out start_cells.txt] w]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
         puts $channel "[$inst getName] [[$inst getMaster] getName] [join [$inst getLocation]] [$inst getOrient]"
         incr fillers
+    } else {
+        puts $names [$inst getName]
     }
 }
 close $channel
+close $names
 remove_fillers
 puts "ECO: $fillers fillers removed"
 
@@ -823,19 +828,5 @@ set antennas [check_antennas]
 if {$antennas} {
     error "$antennas nets break the antenna rule after $rounds repairs"
 }
-
-# New cells by name, for the records and the picture
-set channel [open [file join $flow_out eco_cells.txt] w]
-foreach inst [$block getInsts] {
-    if {[string match eco_* [$inst getName]] || [string match *eco* [[$inst getMaster] getName]]} {
-        puts $channel [$inst getName]
-    }
-}
-foreach inst $new_cells {
-    if {![string match eco_* [$inst getName]]} {
-        puts $channel [$inst getName]
-    }
-}
-close $channel
 
 write_db [file join $flow_out 5_5_route.odb]
