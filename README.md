@@ -37,6 +37,41 @@ before the first reset. CI runs the command's `bench`, `mutants` and
 frozen, and later RTL changes need a reason from a report, a review or a
 failing test.
 
+## Revision 2 (in progress)
+
+Revision 2 adds an on-chip reference capture (`CONTROL.REF_CAPTURE`,
+*Anabranch-DFP interface*, section 8) as a functional ECO on release 1.0's
+final database, signed off as its own level `dfp_rev2`. Release 1.0 stays
+as it is: `rtl/`, `tb/`, the constraints and the flow scripts are unchanged,
+and `make` rebuilds its database exactly.
+
+- `eco/rtl.patch` and `eco/tb.patch` are applied by `make rev2-sources` to
+  copies of `rtl/` and `tb/` under `build/rev2`. `make rev2-synth`
+  synthesizes the patched RTL with the release's settings.
+- `eco/stages/capture_eco.tcl` adds the new logic to the released database
+  by query (72 new scan flops, about 250 gates), joins each new flop to a
+  chain beside the nearest flop of its own clock group (twelve to a chain),
+  hangs the new clock sinks on leaves with room or on new leaf buffers, and
+  routes the touched nets. `make rev2-gds` then reuses the release's repair,
+  final and stream steps; `eco/stages/fill.tcl` restores the released fillers.
+- `make signoff` builds and signs off both levels and builds the hand-off
+  views of each (`build/handoff`, `build/handoff_rev2`).
+
+State at this commit: the revision 2 bench passes (`make rev2-bench`, 17 of
+17 runs on the patched RTL). A trial of the ECO stage on the release
+database routed with no violation and no antenna fault. The repair, fill,
+stream and sign-off of `dfp_rev2`, the fresh-clone `make signoff` and the
+release run of revision 2 (release 1.1) have not run yet, so revision 2 is
+not signed off.
+
+CI (`make ci`) runs for release 1.0 the model tests, unit benches, reset
+sweep, mutant proofs, `lock`, `design`, `bench`, `mutants` and `coverage`,
+the flow to placement with the floorplan check, and `signoff run --early` on
+the placed database. For revision 2 it runs `lock`, `design`, `bench`,
+`mutants` and `coverage` on the patched RTL, and `signoff run --early` on
+its synthesized netlist, whose four scan items are listed as early pending
+rows because the chains are stitched only after placement.
+
 ## Targets
 
 The table gives each target of the specification against the release run's
