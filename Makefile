@@ -81,7 +81,7 @@ define level_signoff
 	$(SIGNOFF) run signoff/$(1)_shift.toml -j 2 --only power,ir --out build/signoff/$(1)_shift \
 	    > $(SIGNOFF_LOGS)/$(1)_shift.log 2>&1 & shift_pid=$$!; \
 	$(MAKE) --no-print-directory own-checks OWN_CHECK_DB=$(3) OWN_CHAINS=$(4) OWN_PORTS=$(5) TRUNK_FAULT_DB=$(6) \
-	    OWN_CONFIG=signoff/$(1).toml OWN_BENCH=$(7) \
+	    OWN_CONFIG=signoff/$(1).toml OWN_BENCH=$(7) OWN_OUT=$(CURDIR)/build/own_checks/$(1) \
 	    > $(SIGNOFF_LOGS)/$(1)_own_checks.log 2>&1 & own_pid=$$!; \
 	$(SIGNOFF) run signoff/$(1).toml -j $(THREADS) $(2) || status=1; \
 	wait $$shift_pid || { status=1; echo "$(1): shift-workload power and IR run FAILED"; }; \
@@ -496,7 +496,7 @@ endef
 rev2-capture: gds rev2-synth
 	@mkdir -p $(REV2_FLOW) && cp $(FLOW_OUT)/orfs_files.tcl $(REV2_FLOW)/orfs_files.tcl
 	@$(REV2_STEP) capture_eco $(REV2_FLOW)/5_5_route.odb $(STAMP)/gds $(FLOW_OUT)/scan_chains.txt \
-	    eco/stages/capture_eco.tcl $(FLOW_STAGES)/scan_groups.tcl $(FLOW_COMMON) -- \
+	    eco/stages/capture_eco.tcl eco/scripts/trunk_keepout.tcl $(FLOW_STAGES)/scan_groups.tcl $(FLOW_COMMON) -- \
 	    env ECO_START=$(FINAL_ODB) ECO_CHAINS=$(FLOW_OUT)/scan_chains.txt $(REV2_OPENROAD) eco/stages/capture_eco.tcl
 	$(TRUNK_CHECK) $(FINAL_ODB) $(REV2_FLOW)/5_5_route.odb
 	$(call rev2_report,5_5_route,capture_eco)
@@ -516,8 +516,8 @@ rev2-eco: rev2-capture
 	        grep -h "register inputs" $(REV2_FLOW)/logs/eco_slack_*.log; exit $$status'
 	@$(REV2_STEP) eco $(REV2_FLOW)/5_6_eco.odb $(REV2_STAMP)/eco_slack \
 	    $(FLOW_STAGES)/route_eco.tcl flow/scripts/clock_build.tcl $(FLOW_STAGES)/scan_groups.tcl \
-	    $(FLOW_COMMON) -- \
-	    $(REV2_OPENROAD) $(FLOW_STAGES)/route_eco.tcl
+	    eco/scripts/trunk_keepout.tcl $(FLOW_COMMON) -- \
+	    env ECO_TRUNK_KEEPOUT=eco/scripts/trunk_keepout.tcl $(REV2_OPENROAD) $(FLOW_STAGES)/route_eco.tcl
 	$(TRUNK_CHECK) $(FINAL_ODB) $(REV2_FLOW)/5_6_eco.odb
 	$(call rev2_report,5_6_eco,eco)
 
@@ -591,6 +591,9 @@ OWN_PORTS    ?= signoff/scan_ports.toml
 TRUNK_FAULT_DB ?= $(FLOW_OUT)/5_5_route.odb
 OWN_CONFIG     ?= signoff/dfp.toml
 OWN_BENCH      ?= tb
+# Output folder of the scripts: sign-off gives each level its own
+OWN_OUT        ?= $(CURDIR)/build/own_checks
+export OWN_CHECKS_OUT = $(OWN_OUT)
 OWN_CHECKS   := scan-port-offsets scan-shift-sim reset-x-sim shift-edges hold-buffers clock-tree-check bist-gate-sim \
                 stagger-gate-sim check-trunk-fault pad-antenna pad-antenna-fault clock-tree-fault
 
@@ -626,7 +629,7 @@ stagger-gate-sim:
 # The listed port register item of the clock tree check, on a copy with
 # the first SPI input register clocked through four delay cells
 # (tests/cases/late_port_register.tcl), must fail on that register
-CLOCK_FAULT := build/own_checks/clock_tree_fault
+CLOCK_FAULT := $(OWN_OUT)/clock_tree_fault
 clock-tree-fault:
 	@mkdir -p $(CLOCK_FAULT) && rm -f $(CLOCK_FAULT)/late.odb
 	@env TMPDIR=/tmp FAULT_DB=$(OWN_CHECK_DB) FAULT_OUT=$(CLOCK_FAULT)/late.odb \
@@ -647,15 +650,15 @@ clock-tree-fault:
 # The trunk wire check of the eco stage, on a routed copy with one trunk
 # net given a stub (tests/cases/perturb_trunk.tcl), must fail
 check-trunk-fault:
-	@mkdir -p build/own_checks/trunk_fault
-	env TMPDIR=/tmp FAULT_ROUTED=$(TRUNK_FAULT_DB) FAULT_OUT=build/own_checks/trunk_fault/perturbed.odb \
+	@mkdir -p $(OWN_OUT)/trunk_fault
+	env TMPDIR=/tmp FAULT_ROUTED=$(TRUNK_FAULT_DB) FAULT_OUT=$(OWN_OUT)/trunk_fault/perturbed.odb \
 	    openroad -exit -no_init tests/cases/perturb_trunk.tcl
-	@if $(TRUNK_CHECK) $(TRUNK_FAULT_DB) build/own_checks/trunk_fault/perturbed.odb \
-	        > build/own_checks/trunk_fault/check.log 2>&1; then \
-	    cat build/own_checks/trunk_fault/check.log; echo "FAIL  the trunk wire check passed a perturbed trunk"; exit 1; \
+	@if $(TRUNK_CHECK) $(TRUNK_FAULT_DB) $(OWN_OUT)/trunk_fault/perturbed.odb \
+	        > $(OWN_OUT)/trunk_fault/check.log 2>&1; then \
+	    cat $(OWN_OUT)/trunk_fault/check.log; echo "FAIL  the trunk wire check passed a perturbed trunk"; exit 1; \
 	else \
-	    grep -E "^(FAIL|  changed)" build/own_checks/trunk_fault/check.log; \
-	    grep -q "^FAIL  trunk wires: 1 of" build/own_checks/trunk_fault/check.log || \
+	    grep -E "^(FAIL|  changed)" $(OWN_OUT)/trunk_fault/check.log; \
+	    grep -q "^FAIL  trunk wires: 1 of" $(OWN_OUT)/trunk_fault/check.log || \
 	        { echo "FAIL  the trunk wire check did not name the perturbed net"; exit 1; }; \
 	    echo "PASS  the trunk wire check fails on a perturbed trunk"; \
 	fi
@@ -666,7 +669,7 @@ check-trunk-fault:
 # must fail on exactly those three, and pass a fourth net drawn with two
 # overlapping plates.
 PAD_ANTENNA       := env TMPDIR=/tmp openroad -python -exit -threads 1 scripts/pad_input_antenna.py
-PAD_ANTENNA_FAULT := build/own_checks/pad_antenna_fault
+PAD_ANTENNA_FAULT := $(OWN_OUT)/pad_antenna_fault
 
 pad-antenna:
 	$(PAD_ANTENNA) $(OWN_CHECK_DB)

@@ -478,11 +478,22 @@ function, often as a gate on the old input. The new flops are shared out
 over the six chains, twelve to a chain, and each joins its chain beside the
 nearest flop of that chain in its own clock group, so that no chain changes
 clock group anew and no lockup latch is added. The new clock sinks hang on
-the nearest leaf of their unit's ungated clock tree with a sink to spare,
-where a leaf is a net that drives registers alone (not one ahead of the
-release's balance delay cells). A flop with no such leaf within 150 um gets
-a new leaf buffer beside it, a copy of the nearest leaf's buffer driven from
-the same net, and every tree net stays within the fanout limit of 8.
+the leaf of their unit's ungated clock tree, with a sink to spare, whose
+nearest sink is nearest, where a leaf is a net that drives registers alone
+(not one ahead of the release's balance delay cells). A flop with no such
+leaf within 150 um gets a new leaf buffer, a copy of the nearest leaf's
+buffer driven from the same net and placed beside it, and every tree net
+stays within the fanout limit of 8.
+
+Each new cell starts at the middle of the pins that it shares a net with,
+leaving out a new flop's reset and scan enable (tapped again once it is
+placed) and any net with more than 12 other pins. A cell that drives macro
+pins starts at those pins, and a new flop stays within 100 um of a flop of
+its unit. Only the new cells then move, into free sites.
+While the ECO's routes run, the Metal5 tracks beside each straight span of
+the clock trunks carry an obstruction, so that no new wire comes closer to a
+trunk's double width than the layer's spacing; the obstructions are removed
+before the database is written.
 
 The release's own repair stage then repairs slew and hold on the ECO's
 routed database in every mode, and the fill stage puts every released filler

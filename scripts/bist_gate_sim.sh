@@ -9,7 +9,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/results/6_final.odb}
-out=${2:-$root/build/own_checks/bist_gate_sim}
+out=${2:-${OWN_CHECKS_OUT:-$root/build/own_checks}/bist_gate_sim}
 # The bench package and memory models of the level under test: revision 2's
 # patched copy (build/rev2/tb) carries its ID and register map
 bench=${BIST_BENCH:-$root/tb}

@@ -11,7 +11,7 @@ root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/results/6_final.odb}
 config=${CLOCK_CONFIG:-$root/signoff/dfp.toml}
 flow_out=${FLOW_OUT:-$root/build/flow}
-out=${CLOCK_CHECK_OUT:-$root/build/own_checks/clock_tree_check}
+out=${CLOCK_CHECK_OUT:-${OWN_CHECKS_OUT:-$root/build/own_checks}/clock_tree_check}
 jobs=${CLOCK_JOBS:-2}
 
 fail() {

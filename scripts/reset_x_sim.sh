@@ -9,7 +9,7 @@ set -euo pipefail
 
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/3_4_place.odb}
-out=$root/build/own_checks/reset_x_sim
+out=${OWN_CHECKS_OUT:-$root/build/own_checks}/reset_x_sim
 
 fail() {
     echo "FAIL  reset X simulation: $*"

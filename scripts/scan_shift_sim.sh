@@ -10,7 +10,7 @@ set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/3_4_place.odb}
 chains_file=${2:-$root/build/flow/scan_chains.txt}
-out=$root/build/own_checks/scan_shift_sim
+out=${OWN_CHECKS_OUT:-$root/build/own_checks}/scan_shift_sim
 jobs=4
 
 fail() {

@@ -10,7 +10,7 @@ set -euo pipefail
 root=$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)
 design=${1:-$root/build/flow/results/6_final.odb}
 chains_file=${2:-$root/build/flow/scan_chains.txt}
-out=$root/build/own_checks/stagger_gate_sim
+out=${OWN_CHECKS_OUT:-$root/build/own_checks}/stagger_gate_sim
 corners=(slow fast)
 partition_cells=200
 

@@ -5,6 +5,7 @@
 source [file join [file dirname [info script]] .. .. flow stages common.tcl]
 source [file join $flow_root stages scan_groups.tcl]
 source [file join $flow_root scripts clock_build.tcl]
+source [file join $repo_root eco scripts trunk_keepout.tcl]
 
 set ::clock_tree_built 1
 read_libraries
@@ -488,33 +489,88 @@ puts "ECO: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 # Placement
 # ------------------------------------------------------------------------------
 
-# Each new cell starts at the middle of the placed cells it connects to, and
-# the legalizer then moves only the new cells into free sites.
+# Each new cell starts at the middle of the pins that it shares a net with
+# on placed cells, and the legalizer then moves only the new cells into
+# free sites. A new flop's reset and scan enable are left out, as they are
+# tapped again once it is placed, and so are nets with more than
+# spread_fanout other pins (the capture's selects, the core's clear), whose
+# loads span the die. A cell that drives macro pins sits at those pins. A
+# new flop stays within flop_reach of the flop of its unit that new_flop
+# names, so that a leaf of the unit's clock tree is near it.
+# Run 19 placed each cell at the middle of all its connected cells, a
+# macro counted at its origin: the reference macro's 64 data multiplexers
+# stood 110 to 620 um from their pins, and one pin's slew broke the
+# macro's limit. A trial without the reach placed the map unit's frame
+# flops up to 700 um from their unit's leaves; their new leaf buffer hung
+# on a far net behind a sg13g2_buf_2 and was clocked 0.37 ns late (0.02 ns
+# of hold at the fast corner, 0.72 ns of skew in the flops' shift group).
+set spread_fanout 12
+set flop_reach [microns 100.0]
 proc place_near_connections {cells} {
-    foreach pass {1 2 3} {
+    set anchor {}
+    foreach entry $::new_flops {
+        lassign $entry flop neighbour
+        dict set anchor $flop [$neighbour getLocation]
+    }
+    foreach pass {1 2 3 4 5} {
         foreach inst $cells {
             set xs {}
             set ys {}
+            set macro_xs {}
+            set macro_ys {}
             foreach iterm [$inst getITerms] {
                 set net [$iterm getNet]
-                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+                if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+                    || [[$iterm getMTerm] getName] in {RESET_B SCE}} {
                     continue
                 }
-                foreach other [$net getITerms] {
+                set others [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+                if {[llength $others] + [llength [$net getBTerms]] > $::spread_fanout} {
+                    continue
+                }
+                foreach other $others {
                     set cell [$other getInst]
-                    if {$cell ne $inst && [$cell getPlacementStatus] ne "NONE"} {
-                        lassign [$cell getLocation] x y
-                        lappend xs $x
-                        lappend ys $y
+                    if {$cell eq $inst || [$cell getPlacementStatus] eq "NONE"} {
+                        continue
                     }
+                    lassign [$other getAvgXY] found x y
+                    if {!$found} {
+                        lassign [$cell getLocation] x y
+                    }
+                    lappend xs $x
+                    lappend ys $y
+                    if {[$iterm isOutputSignal] && [[$cell getMaster] isBlock]} {
+                        lappend macro_xs $x
+                        lappend macro_ys $y
+                    }
+                }
+            }
+            if {[llength $macro_xs]} {
+                set xs $macro_xs
+                set ys $macro_ys
+            }
+            if {[dict exists $anchor $inst]} {
+                lassign [dict get $anchor $inst] ax ay
+                if {![llength $xs]} {
+                    set xs [list $ax]
+                    set ys [list $ay]
                 }
             }
             if {[llength $xs]} {
                 set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
                 set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+                if {[dict exists $anchor $inst]} {
+                    set x [expr {min(max($x, $ax - $::flop_reach), $ax + $::flop_reach)}]
+                    set y [expr {min(max($y, $ay - $::flop_reach), $ay + $::flop_reach)}]
+                }
                 $inst setLocation $x $y
                 $inst setPlacementStatus PLACED
             }
+        }
+    }
+    foreach inst $cells {
+        if {[$inst getPlacementStatus] eq "NONE"} {
+            error "[$inst getName] shares no net with a placed cell"
         }
     }
 }
@@ -540,11 +596,17 @@ legalize_new $new_cells
 # Clocks
 # ------------------------------------------------------------------------------
 
-# Each new flop hangs on the nearest leaf of its unit's ungated clock tree
-# with a sink to spare. Leaves further than 150 um get a new leaf buffer,
+# Each new flop hangs on the leaf of its unit's ungated clock tree, with a
+# sink to spare, whose nearest sink is nearest to it. Where that sink is
+# further than 150 um, the flop gets a new leaf buffer,
 # driven from the same net as the nearest leaf's buffer whose input net has
 # room for it, so that the new sinks keep the level count and the latency
-# of their neighbours, and no tree net exceeds the fanout limit of 8.
+# of their neighbours, and no tree net exceeds the fanout limit of 8. The
+# new leaf buffer stands beside that buffer, so that the feeding net, which
+# a small balance buffer can drive, grows by a stub only, and the new leaf's
+# own net runs to the flop. Placed at the flop, a new leaf 700 um from its
+# template loaded a sg13g2_buf_2 balance buffer with the long wire and was
+# clocked 0.37 ns late (trial before run 20).
 proc ungated_root {clock_net} {
     while 1 {
         set driver [driver_of $clock_net]
@@ -592,9 +654,18 @@ foreach entry $new_flops {
             set nearest $net
             set nearest_distance $distance
         }
-        if {[load_count $net] < $max_fanout && ($best eq "NULL" || $distance < $best_distance)} {
+        # A leaf with room is as near as its nearest sink, since a new
+        # leaf's buffer stands beside its template, away from its flops
+        set sink_distance $distance
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] sx sy
+                set sink_distance [expr {min($sink_distance, abs($sx - $x) + abs($sy - $y))}]
+            }
+        }
+        if {[load_count $net] < $max_fanout && ($best eq "NULL" || $sink_distance < $best_distance)} {
             set best $net
-            set best_distance $distance
+            set best_distance $sink_distance
         }
     }
     puts [format "Clock of %s: nearest template leaf %.0f um, nearest with room %.0f um" [$flop getName] \
@@ -609,7 +680,7 @@ foreach entry $new_flops {
         set best [odb::dbNet_create $block eco_clock_leaf_${new_leaves}_net]
         $best setSigType CLOCK
         [$leaf findITerm X] connect $best
-        $leaf setLocation $x $y
+        $leaf setLocation {*}[$template getLocation]
         $leaf setPlacementStatus PLACED
         incr new_leaves
     }
@@ -872,6 +943,7 @@ connect_supplies
 
 set drc_report [file join $flow_out drc_capture_eco.rpt]
 set route_args [list -output_drc $drc_report -droute_end_iter 12 -verbose 1]
+set keepout [trunk_keepout::add]
 detailed_route {*}$route_args
 set rounds 0
 while {[check_antennas] && $rounds < 3} {
@@ -879,6 +951,7 @@ while {[check_antennas] && $rounds < 3} {
     detailed_route {*}$route_args
     incr rounds
 }
+trunk_keepout::remove $keepout
 connect_supplies
 
 set channel [open $drc_report]

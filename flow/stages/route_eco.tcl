@@ -376,6 +376,15 @@ connect_supplies
 
 set drc_report [file join $flow_out drc_eco.rpt]
 set route_args [list -output_drc $drc_report -droute_end_iter 12 -verbose 1]
+
+# Revision 2 keeps the new wires off the tracks beside the clock trunks
+# (ECO_TRUNK_KEEPOUT names eco/scripts/trunk_keepout.tcl, which says why).
+# Release 1.0 was routed and signed off without it, and is built as released.
+set keepout {}
+if {[info exists ::env(ECO_TRUNK_KEEPOUT)]} {
+    source $::env(ECO_TRUNK_KEEPOUT)
+    set keepout [trunk_keepout::add]
+}
 detailed_route {*}$route_args
 
 # Long rerouted nets can break the antenna rule again. The repair takes
@@ -385,6 +394,9 @@ while {[check_antennas] && $rounds < 3} {
     repair_antennas sg13g2_antennanp
     detailed_route {*}$route_args
     incr rounds
+}
+if {[llength $keepout]} {
+    trunk_keepout::remove $keepout
 }
 connect_supplies
 
