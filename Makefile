@@ -309,9 +309,13 @@ HANDOFF_SCRIPTS  := flow/scripts/handoff
 HANDOFF_DB       ?= $(FINAL_ODB)
 HANDOFF_GDS      ?= $(FINAL_GDS)
 HANDOFF_CHAINS   ?= $(FLOW_OUT)/scan_chains.txt
+# The level's flow folder: its library list, and the final parasitics that
+# the written SPEF is compared with (run 20 compared revision 2's with
+# release 1.0's and failed)
+HANDOFF_FLOW     ?= $(FLOW_OUT)
 HANDOFF_IR_FUNC  ?= build/signoff/$(HANDOFF_LEVEL)
 HANDOFF_IR_SHIFT ?= build/signoff/$(HANDOFF_LEVEL)_shift
-HANDOFF_ENV       = env FLOW_OUT=$(FLOW_OUT) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF) \
+HANDOFF_ENV       = env FLOW_OUT=$(HANDOFF_FLOW) HANDOFF_DB=$(HANDOFF_DB) HANDOFF_OUT=$(HANDOFF) \
                     TMPDIR=/tmp QT_QPA_PLATFORM=offscreen
 HANDOFF_RUN       = $(HANDOFF_ENV) openroad -exit -no_init -threads 1
 HANDOFF_PYTHON    = $(HANDOFF_ENV) openroad -python -exit
@@ -346,7 +350,7 @@ endef
 handoff:
 	$(MAKE) --no-print-directory handoff-level
 	$(MAKE) --no-print-directory handoff-level HANDOFF_LEVEL=dfp_rev2 HANDOFF=build/handoff_rev2 \
-	    HANDOFF_DB=$(REV2_FINAL_ODB) HANDOFF_GDS=$(REV2_FINAL_GDS) HANDOFF_CHAINS=$(REV2_CHAINS)
+	    HANDOFF_DB=$(REV2_FINAL_ODB) HANDOFF_GDS=$(REV2_FINAL_GDS) HANDOFF_CHAINS=$(REV2_CHAINS) HANDOFF_FLOW=$(REV2_FLOW)
 
 handoff-level: $(if $(filter $(FINAL_ODB),$(HANDOFF_DB)),gds) $(if $(filter $(REV2_FINAL_ODB),$(HANDOFF_DB)),rev2-gds)
 	@test -f $(HANDOFF_DB) || { echo "FAIL  handoff: no database $(HANDOFF_DB)"; exit 1; }

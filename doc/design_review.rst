@@ -58,7 +58,7 @@ The first review found these faults.
      - ``scan_en`` switching a stagger mux while its delayed input is high adds or clips a shift edge
      - the stagger select passes a latch open only while both mux inputs are low; ``scan_en`` launched from the falling edge
      - gate-level simulation with SDF at both corners of capture, shift and capture with ``scan_en`` moved across the low phase, one edge per period at every stagger output
-     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 18, ``scripts/stagger_gate_sim.sh``); ``scan_en`` itself is timed in shift and capture since run 17 (finding I2)
+     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 18, ``scripts/stagger_gate_sim.sh``); ``scan_en`` itself is timed in shift and capture since run 17 (finding I2); revision 2 fails at the slow corner (run 20, listed miss): with ``scan_en`` raised 1 ns before the rising edge (outside the 6 ns settling rule), it reaches the core group 3 select latch 0.13 ns before the latch closes, and the select changes just after that group's undelayed edge, a 0.29 ns runt (release 1.0: 0.19 ns before, one edge). The ECO's new wires add coupling to the ``scan_en`` nets, 0.06 ns on this path. The latch closes about as the mux sees the edge, so the window has no margin in either level; the fix belongs in the stagger cell (the latch must close before the mux input rises by more than its own delay and the mux's)
    * - R6
      - high
      - a core soft reset alone replays 300 stale words, and the camera side overwrites unread words
@@ -248,7 +248,7 @@ was compared with the README. These are its findings.
      - the ``[[timing.offset]]`` listing names ``u_core/*``, so the command's port skew item judges no core register in any mode, and a camera input register placed 0.5 ns late passes it in function mode
      - the listing leaves out the camera group and core group 3, which share the shift edge nearest the mean arrival, so the command holds the camera port registers in every mode; the listing takes no modes, and the SPI group shifts 6.8 ns before the mean, so ``scripts/clock_tree_check.sh`` holds the 48 SPI port registers alone
      - the ``clocks`` item with the narrowed listing; ``clock-tree-fault`` must fail on a late SPI input register
-     - ``signoff run --only clocks`` on the release database: 20 of 20 items, shift 0.424 ns and capture 0.349 ns of 1.2 ns, function 0.107 ns and BIST 0.470 ns of 0.5 ns at the slow corner; with no core register listed, shift fails at 6.957 ns. Run 19: ``SIGNOFF PASS dfp`` with ``clocks`` 20 of 20 and ``record`` 20 of 20; the clock tree check and its bad input passed in the in-checkout sign-off of the same commit's release database
+     - ``signoff run --only clocks`` on the release database: 20 of 20 items, shift 0.424 ns and capture 0.349 ns of 1.2 ns, function 0.107 ns and BIST 0.470 ns of 0.5 ns at the slow corner; with no core register listed, shift fails at 6.957 ns. Run 19: ``SIGNOFF PASS dfp`` with ``clocks`` 20 of 20 and ``record`` 20 of 20; the clock tree check and its bad input passed in the in-checkout sign-off of the same commit's release database. Run 20, in one piece: ``SIGNOFF PASS dfp`` again, ``clocks`` 20 of 20, ``record`` 20 of 20, and the clock tree check and its bad input passed
    * - J2
      - low
      - the run table has no area column
@@ -296,7 +296,7 @@ written. Each failing case below is a case of the revision 2 bench's
      - all new flops join the chain end nearest the holding register, and that chain grows by 4%
      - the 72 new flops are shared out twelve to a chain, each beside the nearest flop of its own clock group in that chain; the chain file and ``signoff/scan_ports_rev2.toml`` are written again
      - the ECO stage's chain lengths, the scan shift simulation through every chain on the final netlist
-     - run 19: every chain 12 flops longer (841 or 842), no new lockup latch, ``scan_ports_rev2.toml`` matches the chain file; the shift simulation on revision 2's final netlist has not yet given a valid result (run 19's two levels shared its output folder)
+     - done (run 20): every chain 12 flops longer (841 or 842, 5,050 flops), no new lockup latch, ``scan_ports_rev2.toml`` matches the chain file, and the scan shift simulation on revision 2's final netlist passes every chain
    * - E4
      - low
      - the odd entry waiting for its write slot is overwritten by the next pixel in about half the words

@@ -27,7 +27,8 @@ the settings of run 01 are not on record.
 Area is that of the standard cells, pads and SRAMs aside, with the die where
 the record gives it. Runs 17 and 18 take the sign-off figures
 ``cell_area_um2`` and ``die_area_um2`` from ``runs/signoff.csv``, the row
-that run 17 wrote and run 18's ``record`` check matched. Run 13 takes the
+that run 17 wrote and run 18's ``record`` check matched. Run 20 takes revision 2's
+figures from the ``dfp_rev2`` row that it wrote. Run 13 takes the
 same figures from its own row. Runs 02 and 10 to 12 take the cell area from
 the flow's area report, and runs 02 and 10 give the die outline of the
 floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
@@ -246,3 +247,13 @@ floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
      - 53,248 placed, 40,884 synthesized; ECO 467 added, 11 removed
      - 856,742 um2, die 6,593,037 um2
      - 19_revision_2_signoff.rst
+   * - 20
+     - revision 2 (ECO on release 1.0) and release 1.0, ``make signoff`` in one piece from a fresh clone, revision 2 recorded: SIGNOFF PASS ``dfp`` (``record`` 20 of 20) and SIGNOFF PASS ``dfp_rev2``; revision 2's stagger gate simulation fails at the slow corner, and its hand-off views stopped on a hand-off target fault
+     - +0.605 (clk_core); 0.000 at the borrowing stagger latches, 2.77 to spare
+     - 0
+     - +0.061 (bist, fast)
+     - 0
+     - 0 router; kit-deck DRC passes
+     - 53,149 placed, 40,884 synthesized; ECO 397 added, 9 removed
+     - 855,845 um2, die 6,593,037 um2
+     - 20_revision_2_one_piece.rst

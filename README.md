@@ -37,7 +37,7 @@ before the first reset. CI runs the command's `bench`, `mutants` and
 frozen, and later RTL changes need a reason from a report, a review or a
 failing test.
 
-## Revision 2 (in progress)
+## Revision 2 (signed off by the command; release 1.1 not made)
 
 Revision 2 adds an on-chip reference capture (`CONTROL.REF_CAPTURE`,
 *Anabranch-DFP interface*, section 8) as a functional ECO on release 1.0's
@@ -46,7 +46,10 @@ as it is: `rtl/`, `tb/` and the constraints are unchanged, and `make`
 rebuilds its database exactly. The release's repair stage
 (`flow/stages/route_eco.tcl`) now numbers its new cells after any that an
 earlier run of it left, so that revision 2 can run it on the released
-database; on the release it gives the same netlist and reports as before.
+database, and when revision 2 runs it (`ECO_TRUNK_KEEPOUT`) it keeps new
+wires off the Metal5 tracks beside the clock trunks
+(`eco/scripts/trunk_keepout.tcl`). On the release it gives the same netlist,
+DEF and reports as before (compared after each of these changes).
 
 - `eco/rtl.patch` and `eco/tb.patch` are applied by `make rev2-sources` to
   copies of `rtl/` and `tb/` under `build/rev2`. `make rev2-synth`
@@ -60,22 +63,34 @@ database; on the release it gives the same netlist and reports as before.
 - `make signoff` builds and signs off both levels and builds the hand-off
   views of each (`build/handoff`, `build/handoff_rev2`).
 
-State at this commit: revision 2 is **not signed off**. The bench passes
-(`make rev2-bench`, 17 of 17 runs on the patched RTL), and the ECO's
-database passes `equiv`, `frozen`, `slack`, `clocks`, `lvs`, `drc` and the
-rest of the command's checks except two (run 19, `runs/19_revision_2_signoff.rst`):
-`routing` finds two Metal5 spacing faults between a repair buffer's new
-wire and a clock trunk, and `electrical` finds 0.671 ns of slew at the
-reference SRAM's `A_DIN[15]` (limit 0.595 ns). Run 19 was not the one-piece
-fresh-clone run, and records no row; release 1.1 is not made. The ECO adds
-467 cells, removes 11, moves none and reroutes 1,443 nets (`frozen`, run
-19), and release 1.0 passed again in the same run with the J1 listing
-(`SIGNOFF PASS dfp`, `record` 20 of 20). The own scripts have not yet given valid results on
-revision 2: in run 19 the two levels' runs shared the scripts' output
-folders, and `shift_edges.tcl` found the chain file's group counts stale
-(fixed in the ECO stage, not yet rerun). The layout of revision 2 in run
-19 is `runs/layout_rev2.png`, and `runs/layout_rev2_eco.png` marks the
+State at this commit: the sign-off command passes revision 2, but release
+1.1 is **not made**. Run 20 (`runs/20_revision_2_one_piece.rst`), the
+one-piece `make signoff SIGNOFF_FLAGS_REV2=--record` from a fresh clone of
+`0b7d872`, ended
+
+    SIGNOFF PASS dfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS dfp_rev2: 30 passed; not applicable: rebuilt, levels, faults, record
+
+and wrote revision 2's row of `runs/signoff.csv`; release 1.0's `record`
+matched its row, 20 of 20. The ECO adds 397 cells, removes 9, resizes and
+moves none, and reroutes 1,163 nets (`frozen` 7 of 7, `goals` 6 of 6).
+Every own script passed on both levels but one: **the stagger gate
+simulation fails on revision 2 at the slow corner**, with a 0.29 ns runt
+at core group 3's stagger output when `scan_en` rises 1 ns before a shift
+edge (outside the 6 ns settling rule, but inside the low phase that
+review R5 sweeps). Release 1.0 passes that window by 0.06 ns of
+`scan_en` arrival; the stagger cell's select latch closes about as its
+mux sees the edge, and the fix belongs in the stagger cell (run 20's
+record gives the arrivals). Revision 2's hand-off views stopped in run 20
+on a fault of the hand-off target, which compared its SPEF with release
+1.0's; the target now takes each level's flow folder. Run with that fix on run
+20's revision 2 database, outside the one-piece run, it built all 25
+views into `build/handoff_rev2` and its checks passed. The layout of revision 2 in
+run 20 is `runs/layout_rev2.png`, and `runs/layout_rev2_eco.png` marks the
 ECO's cells on the die.
+
+The project's own scripts write to `build/own_checks/dfp` and
+`build/own_checks/dfp_rev2` under `make signoff` (`OWN_OUT`).
 
 CI (`make ci`) runs for release 1.0 the model tests, unit benches, reset
 sweep, mutant proofs, `lock`, `design`, `bench`, `mutants` and `coverage`,
@@ -125,6 +140,30 @@ project's own scripts on that database.
 | Routing, antennas, grid | clean | clean | 18 |
 | LVS | clean | clean | 18 |
 | DRC | clean | clean: the kit's main decks pass (a release runs no extra rules; they passed on the same layout in run 17); 877 recommended-rule markers inside the pad cells not counted (cause in run 14) | 18 |
+
+### Revision 2 (run 20)
+
+Revision 2 is held to release 1.0's locked limits; the ECO's own goals are
+in `signoff/dfp_rev2.toml`. Figures are from run 20's sign-off of
+`dfp_rev2` and the own scripts on its final database.
+
+| Target | Limit | Measured | Run |
+| --- | --- | --- | --- |
+| ECO cells added, removed, moved | goals 2,000, 1,500, 0 | 397, 9, 0 (none resized) | 20 (`frozen`, `goals`) |
+| Nets rerouted | goal 1,500 | 1,163 | 20 |
+| Kept from release 1.0 | ports, pins, pin order, outline, placement, clock tree | 7 of 7 (placement and clock tree with the listed `except`) | 20 (`frozen`) |
+| Equivalence with the patched RTL | proved | passes | 20 (`equiv`) |
+| Cells | as release 1.0 | `synth_cells` 40,884; 53,149 placed | 20 |
+| Setup, every mode, slow corner | met | +0.605 ns (func, bist); stagger latches 2.77 ns to spare | 20 |
+| Hold, every mode and corner | met | +0.061 ns worst (bist, fast); func +0.067 ns (`capture[28]` to `odd_entry_held[3]`) | 20 |
+| Slew, load, fanout | the kit's and the macros' limits | met (`electrical` 37 of 37) | 20 |
+| clk_core register skew (slow) | at most 0.6 ns a group | 0.352 ns over the domain; clock tree check passes | 20 |
+| Scan chains | 6, lengths within 2% | 841 to 842 flops, no new lockup latch; shift simulation passes | 20 |
+| Flops on one shift edge | at most 30% | 23.3% | 20 |
+| Stagger outputs with SDF (review R5) | one edge a period | **missed** at the slow corner, `scan_en` 1 ns before the edge: 0.29 ns runt at core group 3; fast corner passes | 20 |
+| Static IR drop, function and shift | at most 1.6% | 0.29% (53.15 mW), 0.16% (44.50 mW) | 20 |
+| Bench, mutants, coverage on the patched RTL | pass | 17 of 17 runs; mutants and coverage pass | 20 |
+| Routing, DRC, LVS, antennas | clean | clean | 20 |
 
 ## Hand-off views
 
@@ -269,6 +308,12 @@ Open, or not judged by the command in run 18:
   mode. The 48 SPI registers on function-mode port paths stay listed,
   since their group shifts first, and `clock_tree_check.sh` holds them to
   their mean arrival instead.
+- Revision 2 misses one own script: the stagger gate simulation (review
+  R5) at the slow corner, where `scan_en` raised 1 ns before a shift edge
+  reaches core group 3's select latch 0.13 ns before it closes and the mux
+  gives a 0.29 ns runt (run 20). Release 1.0 has 0.19 ns there and passes.
+  The stagger cell's latch closes about as the mux sees the edge; a fix in
+  the stagger cell is not yet made, and release 1.1 waits for it.
 - The stagger select latches borrow, so the command's worst setup slack in
   shift and capture reads 0.000 ns. `scripts/worst_paths.py` gives the
   borrow to spare (2.83 ns at the slow corner in run 18).
