@@ -133,8 +133,8 @@ A second review of the plan found these cases.
      - high
      - a soft reset between the two beats of a result swaps refractive power and distortion at the receiver
      - ``map_output`` completes a started result before it acknowledges the flush
-     - bench ``soft_sweep`` with the receiver's beat count kept across soft resets
-     - bench ``soft_sweep`` passes, 19 of 20 soft resets with a result on the bus (run 03; the run passes again in run 18)
+     - bench ``soft_sweep`` with the receiver's beat count kept across soft resets; in revision 2, bench ``bus_hold`` with ``cam_clk`` stopped right after a first beat is sampled, then ``CORE_RESET``, ``CAMERA_RESET`` or a BIST start, and a first beat withdrawn before a whole BIST run, the beat count kept across the run
+     - bench ``soft_sweep`` passes, 19 of 20 soft resets with a result on the bus (run 03; the run passes again in run 18). With ``cam_clk`` stopped, release 1.0 loses the second beat (a known defect, *Anabranch-DFP interface*, section 6.2). Revision 2's ``bus_hold`` fails on the revision 2 RTL without the mend and passes with it (``make rev2-bench``)
    * - S4
      - high
      - BIST cannot start with ``cam_clk`` stopped: the camera acknowledge and the clock switch need cam_clk edges
@@ -294,7 +294,7 @@ written. Each failing case below is a case of the revision 2 bench's
    * - E3
      - medium
      - all new flops join the chain end nearest the holding register, and that chain grows by 4%
-     - the 72 new flops are shared out twelve to a chain, each beside the nearest flop of its own clock group in that chain; the chain file and ``signoff/scan_ports_rev2.toml`` are written again
+     - the 74 new flops are shared out twelve or thirteen to a chain, each beside the nearest flop of its own clock group in that chain; the chain file and ``signoff/scan_ports_rev2.toml`` are written again
      - the ECO stage's chain lengths, the scan shift simulation through every chain on the final netlist
      - done (run 20): every chain 12 flops longer (841 or 842, 5,050 flops), no new lockup latch, ``scan_ports_rev2.toml`` matches the chain file, and the scan shift simulation on revision 2's final netlist passes every chain
    * - E4
@@ -306,6 +306,6 @@ written. Each failing case below is a case of the revision 2 bench's
    * - E5
      - low
      - with a capture armed and ``cam_clk`` stopped, a read-modify-write of ``CONTROL`` (0x8 to 0xA) is refused, so the soft reset never happens
-     - a ``CONTROL`` write that sets either soft reset is accepted whatever its bit 3, and ends the capture
+     - a ``CONTROL`` write that sets either soft reset, and not ``CAPTURE_EN``, is accepted whatever its bit 3, and ends the capture
      - bench ``capture``: armed with ``cam_clk`` stopped, 0x8 to 0xA and 0x8 to 0xC accepted and ending the capture
      - passes (``make rev2-bench``)

@@ -198,12 +198,13 @@ and every SRAM enable is held low.
 
 A soft reset, and the end of every BIST run, flush both FIFOs. The core side
 clears the pipeline and raises a flush request, which reaches the camera
-side through a two-flop synchronizer. The camera side acknowledges through
-another once no result is half sent on the map bus. Both FIFO pointers stay
-at zero until the acknowledgement has arrived and the soft reset bit has been
-cleared. The pipeline clear lasts at least seven core cycles, and the pixel
-FIFO head holds no word after the clear's first cycle, so the mixer takes no
-word and the filter passes no result while the clear lasts.
+side through a two-flop synchronizer. With ``cam_clk`` running, the camera
+side acknowledges through another once no result is half sent on the map
+bus. Both FIFO pointers stay at zero until the acknowledgement has arrived
+and the soft reset bit has been cleared. The pipeline clear lasts at least
+seven core cycles, and the pixel FIFO head holds no word after the clear's
+first cycle, so the mixer takes no word and the filter passes no result
+while the clear lasts.
 
 When ``cam_clk`` is stopped, the stopped clock stands in for the
 acknowledgement, and the camera side is cleared without its clock while the
@@ -227,6 +228,29 @@ flush pending, and the camera side then leaves its clear on the third edge
 after the restart. A frame whose ``cam_fval`` is already high on that edge
 counts as running and is dropped whole. A frame whose ``cam_fval`` rises
 after that edge is captured.
+
+The same rule holds at a later edge where the BIST clock switch also waits
+for ``cam_clk``. The switch passes no edge to the camera root until its reset
+and enable synchronizers have seen four ``cam_clk`` edges. When ``rst_n`` is
+released with ``cam_clk`` stopped, the camera reset and then the clear are
+released through two root edges each, so the camera side leaves its clear on
+the ninth edge after the restart. When BIST ends with ``cam_clk`` stopped,
+only the clear follows the switch, and the camera side leaves it on the
+seventh edge.
+
+A clear without ``cam_clk`` also meets the map bus, where a result's second
+beat is launched by the edge at which ``map_clk`` samples its first. In
+revision 2 the clear reaches the launch flops only while a second beat is
+due, so a second beat that is on the bus when ``cam_clk`` stops stays there
+through a soft reset set and cleared while it is stopped, and leaves on the
+first ``map_clk`` edge after the restart. A first beat that has been launched
+but not yet sampled is withdrawn, and its result is dropped. In revision 2 a
+beat on the bus also keeps the map FIFO from reading empty, through a
+two-flop synchronizer into clk_core, so no BIST starts while it waits. In
+release 1.0 the clear, and a BIST run, take any beat off the bus without a
+``map_clk`` edge, so a receiver that counts beats loses step when a second
+beat is removed. This is a known defect of release 1.0, which revision 2
+mends. ``rst_n`` clears the bus in both.
 
 5 Test
 ======
@@ -284,9 +308,10 @@ flop's ``SCE`` is ``scan_en``.
 
 A March C- test runs on all eight macros through their BIST ports on
 clk_core, started and read over SPI. It runs only with capture disabled, the
-camera side idle (or its clock stopped) and both FIFOs empty, because the
-pixel FIFO's camera port must be idle for a cycle around each change of
-``BIST_EN``.
+camera side idle (or its clock stopped), both FIFOs empty and no flush under
+way, because the pixel FIFO's camera port must be idle for a cycle around
+each change of ``BIST_EN``. In revision 2 a start is also refused while a
+beat is on the map bus (section 4.4).
 
 6 Pads
 ======
@@ -405,8 +430,11 @@ the rate.
 ---------------
 
 The pixel FIFO drains at 115 MHz and fills at 100 MHz, so in steady streaming
-it holds a few words. Its 256 words absorb the padding of a short line of up
-to about 400 missing pixels without loss. The map FIFO fills at up to one
+it holds a few words. The next line's pixels arrive while the core pads a
+short line, so its 259 places (256 words and three read registers) absorb the
+padding of up to about 280 missing pixels without loss after 10 cycles of
+line blanking, and about 1.15 more for every further cycle of blanking. The
+map FIFO fills at up to one
 result every two core cycles on a result row (57.5 million a second) and
 drains at one result every two camera cycles (50 million a second). Over a
 row of 510 results it gains at most about 70 words, so its 256 words never
@@ -418,11 +446,13 @@ fill at the 100 MHz camera rate.
 Revision 2 lets the chip capture its no-glass reference line from the camera
 (*Anabranch-DFP interface*, section 8). It is built as a functional ECO on
 release 1.0's final database, so every unit not named below, the clocks, the
-pads, the floorplan and the constraints are those of release 1.0. The change
-stays in the ``clk_core`` domain and adds no clock-domain crossing. The
-capture enable that the camera side already synchronizes is driven from a
-register that holds ``CAPTURE_EN`` or an armed capture, so the camera side is
-unchanged.
+pads, the floorplan and the constraints are those of release 1.0. The
+capture stays in the ``clk_core`` domain and adds no clock-domain crossing.
+The capture enable that the camera side already synchronizes is driven from
+a register that holds ``CAPTURE_EN`` or an armed capture, so the camera
+capture is unchanged. Revision 2 also keeps a map beat that waits for a
+stopped ``cam_clk`` (section 4.4), which changes the clear of the map launch
+flops and adds one two-flop synchronizer from cam_clk into clk_core.
 
 9.1 Units that change
 ---------------------
@@ -439,7 +469,9 @@ synthesis, which names the registers that the ECO adds.
                            cleared at the arm, ``ID`` revision 2
    ``reference_subtract``  capture state, the even entry and a waiting odd entry of    66
                            each word, and the word written in the host's slot
-   ``map_output``          results of the captured frame dropped at the result write   5
+   ``map_output``          results of the captured frame dropped at the result write,  7
+                           launch flops cleared only while a second beat is due, no
+                           BIST start while a beat is on the bus
    ======================  ==========================================================  =====
 
 The reference macro has pipeline reads in odd core cycles and host accesses
@@ -475,7 +507,7 @@ Every new flop is a scan flop named as revision 2's synthesis names the
 register, so that the equivalence check can compare the two register by
 register. Changed registers keep their cells, and their inputs take the new
 function, often as a gate on the old input. The new flops are shared out
-over the six chains, twelve to a chain, and each joins its chain beside the
+over the six chains, twelve or thirteen to a chain, and each joins its chain beside the
 nearest flop of that chain in its own clock group, so that no chain changes
 clock group anew and no lockup latch is added. The new clock sinks hang on
 the leaf of their unit's ungated clock tree, with a sink to spare, whose

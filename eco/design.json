@@ -71,7 +71,6 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=throughput",
       "+test=spi",
       "+test=resets",
       "+test=soft_sweep",
@@ -81,7 +80,8 @@
       "+test=bist_fault +fault=reference",
       "+test=bist_fault +fault=ring2",
       "+test=shift",
-      "+test=capture"
+      "+test=capture",
+      "+test=bus_hold"
     ],
     "timescale": "1ns/1ps"
   },

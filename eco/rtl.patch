@@ -1,6 +1,6 @@
 diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
---- a/rtl/control_regs.sv	2026-12-24 09:02:05.111252400 +0000
-+++ b/rtl/control_regs.sv	2026-12-24 09:02:05.280460221 +0000
+--- a/rtl/control_regs.sv
++++ b/rtl/control_regs.sv
 @@ -30,6 +30,8 @@
      output logic [FIR_TAPS/2*14-1:0] coeff,
  
@@ -108,8 +108,8 @@ diff -ruN a/rtl/control_regs.sv b/rtl/control_regs.sv
                                                   bist_aborted, bist_done, bist_busy, ref_valid};
              ADDRESS_ERRORS:        read_value = {27'd0, errors};
 diff -ruN a/rtl/dfp_core.sv b/rtl/dfp_core.sv
---- a/rtl/dfp_core.sv	2026-12-24 09:02:05.111470368 +0000
-+++ b/rtl/dfp_core.sv	2026-12-24 09:03:12.926255089 +0000
+--- a/rtl/dfp_core.sv
++++ b/rtl/dfp_core.sv
 @@ -65,6 +65,9 @@
  
      // Camera side and pixel FIFO
@@ -153,8 +153,8 @@ diff -ruN a/rtl/dfp_core.sv b/rtl/dfp_core.sv
          .host_write           (host_write),
          .host_addr            (host_addr),
 diff -ruN a/rtl/map_output.sv b/rtl/map_output.sv
---- a/rtl/map_output.sv	2026-12-24 09:02:05.111675552 +0000
-+++ b/rtl/map_output.sv	2026-12-24 09:02:29.770753541 +0000
+--- a/rtl/map_output.sv
++++ b/rtl/map_output.sv
 @@ -14,6 +14,8 @@
      input  logic        core_clear,
      input  logic        res_valid,
@@ -164,7 +164,16 @@ diff -ruN a/rtl/map_output.sv b/rtl/map_output.sv
      output logic        map_overflow,
      output logic        map_fifo_empty,
  
-@@ -94,12 +96,34 @@
+@@ -61,6 +63,8 @@
+     logic        flush_clear;
+     logic        beat_valid;
+     logic [15:0] beat_data;
++    logic        launch_reset_n;
++    logic        bus_busy;
+ 
+     // ------------------------------------------------------------------------
+     // Memory
+@@ -94,12 +98,34 @@
      // Core side
      // ------------------------------------------------------------------------
  
@@ -200,9 +209,73 @@ diff -ruN a/rtl/map_output.sv b/rtl/map_output.sv
      end
  
      always_ff @(posedge core_clock or negedge core_reset_n) begin
+@@ -136,6 +162,15 @@
+         end
+     end
+ 
++    // A beat still on the bus keeps the FIFO from reading empty, so no BIST
++    // starts while a result waits there for cam_clk.
++    sync_2ff u_bus_sync (
++        .clk   (core_clock),
++        .rst_n (core_reset_n),
++        .d     (beat_valid),
++        .q     (bus_busy)
++    );
++
+     // Status
+     always_ff @(posedge core_clock or negedge core_reset_n) begin
+         if (!core_reset_n) begin
+@@ -143,7 +178,7 @@
+             map_fifo_empty <= 1'b1;
+         end else begin
+             map_overflow   <= result_valid & write_full & ~flush_busy;
+-            map_fifo_empty <= (write_gray == released_gray_seen) & ~result_valid & ~flush_busy;
++            map_fifo_empty <= (write_gray == released_gray_seen) & ~result_valid & ~flush_busy & ~bus_busy;
+         end
+     end
+ 
+@@ -202,21 +237,33 @@
+         if (!camera_clear_n) begin
+             read_pending <= 1'b0;
+             word_ready   <= 1'b0;
+-            second_beat  <= 1'b0;
+         end else if (flush_clear) begin
+             read_pending <= 1'b0;
+             word_ready   <= 1'b0;
+-            second_beat  <= 1'b0;
+         end else begin
+             read_pending <= read_issue;
+             word_ready   <= read_pending | (word_ready & ~send_first);
+-            second_beat  <= send_first;
+         end
+     end
+ 
++    // A clear with cam_clk stopped comes without an edge. The second beat
++    // of a result whose first beat was sampled stays on the bus for the
++    // first edge after the restart, and a first beat not yet sampled is
++    // taken off with its result.
++    always_ff @(posedge camera_clock or negedge camera_reset_n) begin
++        if (!camera_reset_n)
++            second_beat <= 1'b0;
++        else if (flush_clear)
++            second_beat <= 1'b0;
++        else
++            second_beat <= send_first;
++    end
++
++    assign launch_reset_n = camera_reset_n & (camera_clear_n | ~second_beat);
++
+     // Launch flops
+-    always_ff @(posedge camera_clock or negedge camera_clear_n) begin
+-        if (!camera_clear_n) begin
++    always_ff @(posedge camera_clock or negedge launch_reset_n) begin
++        if (!launch_reset_n) begin
+             beat_valid <= 1'b0;
+             beat_data  <= '0;
+         end else begin
 diff -ruN a/rtl/reference_subtract.sv b/rtl/reference_subtract.sv
---- a/rtl/reference_subtract.sv	2026-12-24 09:02:05.112037881 +0000
-+++ b/rtl/reference_subtract.sv	2026-12-24 10:44:57.970325508 +0000
+--- a/rtl/reference_subtract.sv
++++ b/rtl/reference_subtract.sv
 @@ -24,6 +24,9 @@
      input  logic [31:0] host_wdata,
      output logic        host_done,

@@ -129,25 +129,35 @@ def spread(values):
     return max(values) - min(values)
 
 
-for corner in ("slow", "fast"):
-    registers, source, pads = read("func", corner)
-    print(f"Function mode, {corner} corner, {source} parasitics")
-    print(f"  {'clock':<10} {'group':<48} {'flops':>6} {'first':>7} {'last':>7} {'skew':>6}")
+def skew_rows(corner, registers, kinds, title):
+    print(f"  {title}")
+    print(f"  {'clock':<10} {'group':<48} {'sinks':>6} {'first':>7} {'last':>7} {'skew':>6}")
     domains = collections.defaultdict(list)
     groups = collections.defaultdict(list)
     for kind, clock, group, name, time in registers:
-        if kind != "register":
+        if kind not in kinds:
             continue
         domains[clock].append(time)
         groups[(clock, group)].append(time)
+    scope = "registers" if kinds == ("register",) else "all sinks"
     for (clock, group), times in sorted(groups.items()):
         print(f"  {clock:<10} {group:<48} {len(times):>6} {min(times):7.3f} {max(times):7.3f} {spread(times):6.3f}")
         if spread(times) > SKEW_LIMIT:
-            misses.append(f"{corner}: skew {spread(times):.3f} ns in {clock} group {group}")
+            misses.append(f"{corner}: skew {spread(times):.3f} ns over {scope} in {clock} group {group}")
     for clock, times in sorted(domains.items()):
         print(f"  {clock:<10} {'(domain)':<48} {len(times):>6} {min(times):7.3f} {max(times):7.3f} {spread(times):6.3f}")
         if spread(times) > SKEW_LIMIT:
-            misses.append(f"{corner}: skew {spread(times):.3f} ns in domain {clock}")
+            misses.append(f"{corner}: skew {spread(times):.3f} ns over {scope} in domain {clock}")
+    return domains
+
+
+# Skew over registers, and over every sink with the SRAM clock pins, which
+# the tree taps ahead of the registers
+for corner in ("slow", "fast"):
+    registers, source, pads = read("func", corner)
+    print(f"Function mode, {corner} corner, {source} parasitics")
+    domains = skew_rows(corner, registers, ("register",), "registers")
+    skew_rows(corner, registers, ("register", "macro"), "all sinks, SRAM clock pins included")
     # Arrivals count from the chip's port, so the input pad cell is inside
     # the insertion that the limit holds
     insertion = max(domains["clk_core"])
@@ -194,18 +204,29 @@ for corner in ("slow", "fast"):
 for corner in ("slow", "fast"):
     registers, source, pads = read("shift", corner)
     groups = collections.defaultdict(list)
+    sinks = collections.defaultdict(list)
     for kind, clock, group, name, time in registers:
-        if kind == "register" and group != "port":
+        if group == "port":
+            continue
+        sinks[group].append(time)
+        if kind == "register":
             groups[group].append(time)
     total = sum(len(times) for times in groups.values())
     print(f"Shift mode, {corner} corner, {source} parasitics: shift edges")
-    print(f"  {'group':<48} {'flops':>6} {'mean':>7} {'skew':>6}")
+    print(f"  {'group':<48} {'flops':>6} {'mean':>7} {'skew':>6} {'sinks':>6} {'all':>6}")
     ordered = sorted(groups.items(), key=lambda item: sum(item[1]) / len(item[1]))
     for group, times in ordered:
         mean = sum(times) / len(times)
-        print(f"  {group:<48} {len(times):>6} {mean:7.3f} {spread(times):6.3f}")
+        print(f"  {group:<48} {len(times):>6} {mean:7.3f} {spread(times):6.3f} "
+              f"{len(sinks[group]):>6} {spread(sinks[group]):6.3f}")
         if spread(times) > SKEW_LIMIT:
-            misses.append(f"{corner}: shift skew {spread(times):.3f} ns in group {group}")
+            misses.append(f"{corner}: shift skew {spread(times):.3f} ns over registers in group {group}")
+        if len(sinks[group]) > len(times) and spread(sinks[group]) > SKEW_LIMIT:
+            misses.append(f"{corner}: shift skew {spread(sinks[group]):.3f} ns over all sinks in group {group}")
+    for group in sorted(set(sinks) - set(groups)):
+        print(f"  {group:<48} {0:>6} {'':>7} {'':>6} {len(sinks[group]):>6} {spread(sinks[group]):6.3f}")
+        if spread(sinks[group]) > SKEW_LIMIT:
+            misses.append(f"{corner}: shift skew {spread(sinks[group]):.3f} ns over all sinks in group {group}")
     # Groups whose mean edges lie within the skew limit of each other
     # shift on one edge
     edges = []
@@ -226,5 +247,5 @@ for miss in misses:
 if misses:
     print(f"FAIL  clock tree check: {len(misses)} misses")
     sys.exit(1)
-print("PASS  clock tree check: insertion, skew per group and domain, shift edges and listed port registers at both corners")
+print("PASS  clock tree check: insertion, skew over registers and over all sinks per group and domain, shift edges and listed port registers at both corners")
 EOF

@@ -25,7 +25,7 @@ gds   = "$results/6_final.gds"
 # release 1.0 left driving nothing once the patch is in, which the ECO
 # sweeps (a slew buffer on a write-mask pin of the reference macro, which
 # the new mask buffers take over, and six hold buffers on scan hops that
-# the new flops split); and, for the clock tree, the 72 new flops and the
+# the new flops split); and, for the clock tree, the 74 new flops and the
 # leaf buffers added where no leaf near them had room. No lockup latch is
 # added: each new flop joins its chain beside a flop of its own clock group.
 [frozen]
@@ -37,8 +37,8 @@ except = ["u_core/u_regs/_1871_", "u_core/u_regs/_1872_",
           "u_core/u_regs/ref_capture*", "u_core/u_reference/capture_running*", "u_core/u_reference/word_waiting*",
           "u_core/u_reference/even_entry*", "u_core/u_reference/odd_entry_held*",
           "u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*",
-          "eco_clock_leaf_*"]
-reason = "the two gates of the old capture enable are replaced by the new logic; a slew buffer on a write-mask pin and six hold buffers on split scan hops drive nothing once the patch is in and are swept; the 72 new flops are new clock sinks, on leaves with room or on new leaf buffers, and no lockup latch is added"
+          "u_core/u_map_output/u_bus_sync*", "eco_clock_leaf_*"]
+reason = "the two gates of the old capture enable are replaced by the new logic; a slew buffer on a write-mask pin and six hold buffers on split scan hops drive nothing once the patch is in and are swept; the 74 new flops are new clock sinks, on leaves with room or on new leaf buffers, and no lockup latch is added"
 
 # ECO size, set from the plan: about 70 flops with their logic, repair and
 # fill around them
@@ -63,7 +63,7 @@ max    = 1500
 # ------------------------------------------------------------------------------
 
 # The listing of the shared settings names whole units; the map FIFO's core
-# side is named register by register, and revision 2 adds two registers there
+# side is named register by register, and revision 2 adds registers there
 [[timing.offset]]
-name   = ["u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*"]
+name   = ["u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*", "u_core/u_map_output/u_bus_sync*"]
 reason = "core group 5 registers of the map FIFO's write side that revision 2 adds; like the rest of that group they shift on their own staggered edge"

@@ -483,6 +483,65 @@ repatch $name [andn result_drop_next [mux2 result_drop_frame $result_drop $captu
 set name "$map/result_valid\$_DFF_PN0_"
 repatch $name [andn result_valid_next [old_d $name] $result_drop]
 
+# ------------------------------------------------------------------------------
+# Map bus beats through a clear with cam_clk stopped
+# ------------------------------------------------------------------------------
+
+# The second-beat flop leaves the camera clear for the camera reset. The
+# launch flops take a reset of their own, which the clear reaches only
+# while a first beat waits to be sampled, through one buffer for each half
+# of them.
+set second_flop [find_inst "$map/result_open\$_DFF_PN0_"]
+lassign [$second_flop getLocation] x y
+set camera_reset [tree_tap [find_net u_core/camera_reset_n] $x $y]
+set camera_clear [tree_tap [find_net u_core/camera_clear_n] $x $y]
+set second_reset [$second_flop findITerm RESET_B]
+lappend left_nets [$second_reset getNet]
+$second_reset disconnect
+$second_reset connect $camera_reset
+set launch_clear [gate launch_clear sg13g2_nand2b_1 [dict create A_N $camera_clear B [pin_net $second_flop Q]]]
+set launch_reset [and2 launch_reset $camera_reset $launch_clear]
+
+set launch_flops [list [find_inst "$map/beat_valid\$_DFF_PN0_"]]
+for {set bit 0} {$bit < 16} {incr bit} {
+    lappend launch_flops [find_inst "$map/beat_data\[$bit\]\$_DFF_PN0_"]
+}
+set xs {}
+set ys {}
+foreach flop $launch_flops {
+    lassign [$flop getLocation] fx fy
+    lappend xs $fx
+    lappend ys $fy
+}
+set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+set ordered {}
+foreach flop $launch_flops {
+    lappend ordered [list [lindex [$flop getLocation] $axis] $flop]
+}
+set ordered [lsort -integer -index 0 $ordered]
+set half [expr {([llength $ordered] + 1) / 2}]
+foreach {part first last} [list 0 0 [expr {$half - 1}] 1 $half end] {
+    set buffer [gate launch_reset_buffer_$part sg13g2_buf_4 [dict create A $launch_reset]]
+    foreach entry [lrange $ordered $first $last] {
+        set iterm [[lindex $entry 1] findITerm RESET_B]
+        lappend left_nets [$iterm getNet]
+        $iterm disconnect
+        $iterm connect $buffer
+    }
+}
+
+# The FIFO reads empty only once the bus is idle, so no BIST starts while
+# a beat waits there for cam_clk
+set beat_valid [q "$map/beat_valid\$_DFF_PN0_"]
+set name "$map/u_bus_sync/stage1\$_DFF_PN0_"
+set bus_stage [new_flop $name "$map/map_fifo_empty\$_DFF_PN1_"]
+repatch $name $beat_valid
+set name "$map/u_bus_sync/q\$_DFF_PN0_"
+set bus_busy [new_flop $name "$map/map_fifo_empty\$_DFF_PN1_"]
+repatch $name $bus_stage
+set name "$map/map_fifo_empty\$_DFF_PN1_"
+repatch $name [or2 map_fifo_busy [old_d $name] $bus_busy]
+
 puts "ECO: [llength $new_cells] cells added, [llength $new_flops] of them flops"
 
 # ------------------------------------------------------------------------------
@@ -718,8 +777,8 @@ puts "ECO: $moved reset and scan enable pins spread over their trees"
 # own clock group, so that no chain changes group anew and no lockup latch
 # is needed. Appended at the chains' ends, the hops from the tails to the
 # new flops crossed the middle macro row, and detailed routing stalled at
-# 190 faults on TopMetal1 there (trial on the release database). The 72
-# flops are shared out twelve to a chain, the nearest pairs first.
+# 190 faults on TopMetal1 there (trial on the release database). The 74
+# flops are shared out twelve or thirteen to a chain, the nearest pairs first.
 set chains 6
 set elements {}
 set rank_of {}
