@@ -135,11 +135,11 @@ def skew_rows(corner, registers, kinds, title):
     domains = collections.defaultdict(list)
     groups = collections.defaultdict(list)
     for kind, clock, group, name, time in registers:
-        if kind not in kinds:
+        if kinds and kind not in kinds:
             continue
         domains[clock].append(time)
         groups[(clock, group)].append(time)
-    scope = "registers" if kinds == ("register",) else "all sinks"
+    scope = "registers" if kinds else "all sinks"
     for (clock, group), times in sorted(groups.items()):
         print(f"  {clock:<10} {group:<48} {len(times):>6} {min(times):7.3f} {max(times):7.3f} {spread(times):6.3f}")
         if spread(times) > SKEW_LIMIT:
@@ -151,13 +151,19 @@ def skew_rows(corner, registers, kinds, title):
     return domains
 
 
-# Skew over registers, and over every sink with the SRAM clock pins, which
-# the tree taps ahead of the registers
+# Skew over registers, and over every clock pin that the timer lists: the
+# SRAM clock pins, which the tree taps ahead of the registers, the lockup
+# latches and the latches of the clock paths as well
 for corner in ("slow", "fast"):
     registers, source, pads = read("func", corner)
     print(f"Function mode, {corner} corner, {source} parasitics")
     domains = skew_rows(corner, registers, ("register",), "registers")
-    skew_rows(corner, registers, ("register", "macro"), "all sinks, SRAM clock pins included")
+    skew_rows(corner, registers, (), "all sinks")
+    kinds = collections.defaultdict(list)
+    for kind, clock, group, name, time in registers:
+        kinds[(clock, kind)].append(time)
+    for (clock, kind), times in sorted(kinds.items()):
+        print(f"  {clock:<10} {'(' + kind + ')':<48} {len(times):>6} {min(times):7.3f} {max(times):7.3f} {spread(times):6.3f}")
     # Arrivals count from the chip's port, so the input pad cell is inside
     # the insertion that the limit holds
     insertion = max(domains["clk_core"])

@@ -24,21 +24,23 @@ gds   = "$results/6_final.gds"
 # CONTROL's old capture enable, which the new logic replaces; the cells of
 # release 1.0 left driving nothing once the patch is in, which the ECO
 # sweeps (a slew buffer on a write-mask pin of the reference macro, which
-# the new mask buffers take over, and six hold buffers on scan hops that
-# the new flops split); and, for the clock tree, the 74 new flops and the
-# leaf buffers added where no leaf near them had room. No lockup latch is
-# added: each new flop joins its chain beside a flop of its own clock group.
+# the new mask buffers take over, two buffers of the camera clear tree that
+# fed only the map launch flops, which now take a reset of their own, and
+# six hold buffers on scan hops that the new flops split); and, for the
+# clock tree, the 74 new flops and the leaf buffers added where no leaf near
+# them had room. No lockup latch is added: each new flop joins its chain
+# beside a flop of its own clock group.
 [frozen]
 start  = "build/flow/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = ["u_core/u_regs/_1871_", "u_core/u_regs/_1872_",
-          "slew_eco_17", "hold12323", "hold12508", "hold12575", "hold12634",
+          "slew_eco_17", "place7398", "place7399", "hold12323", "hold12508", "hold12575", "hold12634",
           "hold12858", "hold12927",
           "u_core/u_regs/ref_capture*", "u_core/u_reference/capture_running*", "u_core/u_reference/word_waiting*",
           "u_core/u_reference/even_entry*", "u_core/u_reference/odd_entry_held*",
           "u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*",
           "u_core/u_map_output/u_bus_sync*", "eco_clock_leaf_*"]
-reason = "the two gates of the old capture enable are replaced by the new logic; a slew buffer on a write-mask pin and six hold buffers on split scan hops drive nothing once the patch is in and are swept; the 74 new flops are new clock sinks, on leaves with room or on new leaf buffers, and no lockup latch is added"
+reason = "the two gates of the old capture enable are replaced by the new logic; a slew buffer on a write-mask pin, two buffers of the camera clear tree that fed only the map launch flops, and six hold buffers on split scan hops drive nothing once the patch is in and are swept; the 74 new flops are new clock sinks, on leaves with room or on new leaf buffers, and no lockup latch is added"
 
 # ECO size, set from the plan: about 70 flops with their logic, repair and
 # fill around them

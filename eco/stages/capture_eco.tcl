@@ -491,10 +491,42 @@ repatch $name [andn result_valid_next [old_d $name] $result_drop]
 # launch flops take a reset of their own, which the clear reaches only
 # while a first beat waits to be sampled, through one buffer for each half
 # of them.
+# The two resets come out of their synchronizers' output gates, whose nets
+# the release's buffering renamed: the gate whose tree reaches reset pins
+# outside the synchronizer
+proc synchronizer_output {unit} {
+    foreach inst [$::block getInsts] {
+        if {![string match $unit/* [$inst getName]] || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        set output [driver_of_inst $inst]
+        if {$output eq "NULL"} {
+            continue
+        }
+        foreach net [tree_nets $output] {
+            foreach iterm [$net getITerms] {
+                if {[[$iterm getMTerm] getName] eq "RESET_B" && ![string match $unit/* [[$iterm getInst] getName]]} {
+                    return $output
+                }
+            }
+        }
+    }
+    error "no output gate in $unit"
+}
+
+proc driver_of_inst {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return NULL
+}
+
 set second_flop [find_inst "$map/result_open\$_DFF_PN0_"]
 lassign [$second_flop getLocation] x y
-set camera_reset [tree_tap [find_net u_core/camera_reset_n] $x $y]
-set camera_clear [tree_tap [find_net u_core/camera_clear_n] $x $y]
+set camera_reset [tree_tap [synchronizer_output u_core/u_clock_reset/u_camera_reset] $x $y]
+set camera_clear [tree_tap [synchronizer_output u_core/u_fifo_flush/u_camera_clear] $x $y]
 set second_reset [$second_flop findITerm RESET_B]
 lappend left_nets [$second_reset getNet]
 $second_reset disconnect
