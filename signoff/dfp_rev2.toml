@@ -69,3 +69,12 @@ max    = 1500
 [[timing.offset]]
 name   = ["u_core/u_map_output/frame_mark*", "u_core/u_map_output/result_drop*", "u_core/u_map_output/u_bus_sync*"]
 reason = "core group 5 registers of the map FIFO's write side that revision 2 adds; like the rest of that group they shift on their own staggered edge"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_core.u_map_output.beat_valid"]
+reason = "map launch valid level, seen by the core through a two-flop synchronizer so that the map FIFO reads empty only with the bus idle"
