@@ -58,7 +58,7 @@ The first review found these faults.
      - ``scan_en`` switching a stagger mux while its delayed input is high adds or clips a shift edge
      - the stagger select passes a latch open only while both mux inputs are low; ``scan_en`` launched from the falling edge
      - gate-level simulation with SDF at both corners of capture, shift and capture with ``scan_en`` moved across the low phase, one edge per period at every stagger output
-     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 18, ``scripts/stagger_gate_sim.sh``); ``scan_en`` itself is timed in shift and capture since run 17 (finding I2); revision 2 fails at the slow corner (run 20, listed miss): with ``scan_en`` raised 1 ns before the rising edge (outside the 6 ns settling rule), it reaches the core group 3 select latch 0.13 ns before the latch closes, and the select changes just after that group's undelayed edge, a 0.29 ns runt (release 1.0: 0.19 ns before, one edge). The ECO's new wires add coupling to the ``scan_en`` nets, 0.06 ns on this path. The latch closes about as the mux sees the edge, so the window has no margin in either level; the fix belongs in the stagger cell (the latch must close before the mux input rises by more than its own delay and the mux's)
+     - passes on the final database at the slow and fast corners: 8 stagger outputs, one edge a period, every chain intact (runs 10 to 18, ``scripts/stagger_gate_sim.sh``); ``scan_en`` itself is timed in shift and capture since run 17 (finding I2); revision 2 fails at the slow corner (runs 20 and 21, listed in ``signoff/pending``): with ``scan_en`` raised 1 ns before the rising edge (outside the 6 ns settling rule), it reaches the core group 3 select latch 0.13 ns before the latch closes, and the select changes just after that group's undelayed edge, a 0.29 ns runt (0.30 ns in run 21) (release 1.0: 0.19 ns before, one edge). The ECO's new wires add coupling to the ``scan_en`` nets, 0.06 ns on this path. The latch closes about as the mux sees the edge, so the window has no margin in either level; the fix belongs in the stagger cell (the latch must close before the mux input rises by more than its own delay and the mux's)
    * - R6
      - high
      - a core soft reset alone replays 300 stale words, and the camera side overwrites unread words

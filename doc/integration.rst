@@ -66,7 +66,10 @@ it to the bit, and the reference model implements it).
 
 BIST runs with capture disabled and the camera between frames, or with the
 camera unplugged. It destroys the reference line, so the host must load it
-again before capture. A run takes about 90 us at 115 MHz.
+again before capture. A run takes about 90 us at 115 MHz. In revision 2 a
+start is refused while a result's second beat waits on the map bus for the
+next ``cam_clk`` edge, so with the camera unplugged in the middle of a
+result BIST waits until ``cam_clk`` returns or ``rst_n`` is applied.
 
 5 Production test
 =================
