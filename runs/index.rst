@@ -27,8 +27,8 @@ the settings of run 01 are not on record.
 Area is that of the standard cells, pads and SRAMs aside, with the die where
 the record gives it. Runs 17 and 18 take the sign-off figures
 ``cell_area_um2`` and ``die_area_um2`` from ``runs/signoff.csv``, the row
-that run 17 wrote and run 18's ``record`` check matched. Run 20 takes revision 2's
-figures from the ``dfp_rev2`` row that it wrote. Run 13 takes the
+that run 17 wrote and run 18's ``record`` check matched. Runs 20 and 21 take
+revision 2's figures from the ``dfp_rev2`` row that each wrote. Run 13 takes the
 same figures from its own row. Runs 02 and 10 to 12 take the cell area from
 the flow's area report, and runs 02 and 10 give the die outline of the
 floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
@@ -257,3 +257,13 @@ floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
      - 53,149 placed, 40,884 synthesized; ECO 397 added, 9 removed
      - 855,845 um2, die 6,593,037 um2
      - 20_revision_2_one_piece.rst
+   * - 21
+     - revision 2 with the map bus mend and release 1.0, ``make signoff`` in one piece from a fresh clone, revision 2 recorded: SIGNOFF PASS ``dfp`` (``record`` 20 of 20) and SIGNOFF PASS ``dfp_rev2``; the clock tree check misses skew over every clock sink on both levels and revision 2's stagger gate simulation misses at the slow corner (both listed)
+     - +0.615 (clk_core); 0.000 at the borrowing stagger latches, 2.75 to spare
+     - 0
+     - +0.060 (bist, fast)
+     - 0
+     - 0 router; kit-deck DRC passes
+     - 53,166 placed, 40,954 synthesized; ECO 405 added, 11 removed
+     - 856,108 um2, die 6,593,037 um2
+     - 21_map_bus_hold.rst

@@ -22,16 +22,16 @@ dfp_rev2,bench_shift_end_ns,44522.6
 dfp_rev2,bench_shift_start_ns,4517.6
 dfp_rev2,bench_workload_end_ns,1.52845e+06
 dfp_rev2,bench_workload_start_ns,1.35451e+06
-dfp_rev2,cell_area_um2,855845
+dfp_rev2,cell_area_um2,856108
 dfp_rev2,core_area_um2,3.05459e+06
 dfp_rev2,die_area_um2,6.59304e+06
-dfp_rev2,excepted_endpoints,6428
+dfp_rev2,excepted_endpoints,6433
 dfp_rev2,exceptions,30
-dfp_rev2,hold_slack_ns,0.060826
+dfp_rev2,hold_slack_ns,0.06039
 dfp_rev2,max_delays_ns,8
 dfp_rev2,period_ns,8.695
-dfp_rev2,power_mw,53.1527
+dfp_rev2,power_mw,53.1827
 dfp_rev2,setup_slack_ns,0
-dfp_rev2,synth_cells,40884
-dfp_rev2,timed_endpoints,58291
-dfp_rev2,wire_length_um,2.60017e+06
+dfp_rev2,synth_cells,40954
+dfp_rev2,timed_endpoints,58313
+dfp_rev2,wire_length_um,2.60142e+06

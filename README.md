@@ -35,59 +35,84 @@ before the first reset. CI runs the command's `bench`, `mutants` and
 `coverage` checks on every commit, and `signoff run --only gatesim` on run
 18's build with the changed models passed 22 of 22 items. The RTL is
 frozen, and later RTL changes need a reason from a report, a review or a
-failing test.
+failing test. Two findings on release 1.0 stand open (see "Closed and
+open"): the clock tree check now measures skew over every clock sink as
+well, which release 1.0 misses, and its map bus loses a result's second
+beat when `cam_clk` stops and a soft reset or BIST follows, which
+revision 2 mends.
 
 ## Revision 2 (signed off by the command; release 1.1 not made)
 
 Revision 2 adds an on-chip reference capture (`CONTROL.REF_CAPTURE`,
 *Anabranch-DFP interface*, section 8) as a functional ECO on release 1.0's
-final database, signed off as its own level `dfp_rev2`. Release 1.0 stays
-as it is: `rtl/`, `tb/` and the constraints are unchanged, and `make`
-rebuilds its database exactly. The release's repair stage
-(`flow/stages/route_eco.tcl`) now numbers its new cells after any that an
+final database, signed off as its own level `dfp_rev2`. It also mends a
+fault of release 1.0 on the map bus (interface, section 6.2): with
+`cam_clk` stopped, a soft reset, or a BIST run, cleared the camera side
+without a `cam_clk` edge and removed a result's second beat that the
+receiver was still waiting for. In revision 2 the second-beat flop is reset
+only by the camera side's `rst_n` reset, and the launch flops take a reset that the clear reaches
+only while a first beat waits to be sampled, so a second beat stays on the
+bus for the first `map_clk` edge after the restart and an unsampled first
+beat is withdrawn with its result. A synchronizer of the launch valid flop
+keeps the map FIFO from reading empty while a beat is on the bus, so no
+BIST starts over it (BIST clocks the camera side from `clk_core` while
+`map_clk` stays on the stopped `cam_clk`).
+
+Release 1.0 stays as it is: `rtl/`, `tb/` and the constraints are
+unchanged, and `make` rebuilds its database exactly. The release's repair
+stage (`flow/stages/route_eco.tcl`) numbers its new cells after any that an
 earlier run of it left, so that revision 2 can run it on the released
 database, and when revision 2 runs it (`ECO_TRUNK_KEEPOUT`) it keeps new
 wires off the Metal5 tracks beside the clock trunks
 (`eco/scripts/trunk_keepout.tcl`). On the release it gives the same netlist,
-DEF and reports as before (compared after each of these changes).
+DEF and reports as before.
 
 - `eco/rtl.patch` and `eco/tb.patch` are applied by `make rev2-sources` to
   copies of `rtl/` and `tb/` under `build/rev2`. `make rev2-synth`
   synthesizes the patched RTL with the release's settings.
 - `eco/stages/capture_eco.tcl` adds the new logic to the released database
-  by query (72 new scan flops, about 250 gates), joins each new flop to a
-  chain beside the nearest flop of its own clock group (twelve to a chain),
-  hangs the new clock sinks on leaves with room or on new leaf buffers, and
-  routes the touched nets. `make rev2-gds` then reuses the release's repair,
-  final and stream steps; `eco/stages/fill.tcl` restores the released fillers.
+  by query (74 new scan flops, about 260 gates and buffers), joins each new
+  flop to a chain beside the nearest flop of its own clock group (twelve or
+  thirteen to a chain), hangs the new clock sinks on leaves with room or on
+  new leaf buffers, and routes the touched nets. `make rev2-gds` then reuses
+  the release's repair, final and stream steps; `eco/stages/fill.tcl`
+  restores the released fillers.
+- The revision 2 bench adds the run `bus_hold`: `cam_clk` stopped right
+  after a first beat is sampled, then `CORE_RESET`, `CAMERA_RESET` or a BIST
+  start, and a first beat withdrawn before a whole BIST run with `cam_clk`
+  stopped, with the receiver's beat count kept across the run. It fails on
+  the revision 2 RTL without the mend. The command takes at most 12 bench
+  runs, so the revision 2 bench runs the throughput checks inside `edges`.
 - `make signoff` builds and signs off both levels and builds the hand-off
   views of each (`build/handoff`, `build/handoff_rev2`).
 
 State at this commit: the sign-off command passes revision 2, but release
-1.1 is **not made**. Run 20 (`runs/20_revision_2_one_piece.rst`), the
-one-piece `make signoff SIGNOFF_FLAGS_REV2=--record` from a fresh clone of
-`0b7d872`, ended
+1.1 is **not made**. Run 21 (`runs/21_map_bus_hold.rst`), the one-piece
+`make signoff SIGNOFF_FLAGS_REV2=--record` from a fresh clone of `4ab249d`,
+ended
 
     SIGNOFF PASS dfp: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS dfp_rev2: 30 passed; not applicable: rebuilt, levels, faults, record
 
 and wrote revision 2's row of `runs/signoff.csv`; release 1.0's `record`
-matched its row, 20 of 20. The ECO adds 397 cells, removes 9, resizes and
-moves none, and reroutes 1,163 nets (`frozen` 7 of 7, `goals` 6 of 6).
-Every own script passed on both levels but one: **the stagger gate
-simulation fails on revision 2 at the slow corner**, with a 0.29 ns runt
-at core group 3's stagger output when `scan_en` rises 1 ns before a shift
-edge (outside the 6 ns settling rule, but inside the low phase that
-review R5 sweeps). Release 1.0 passes that window by 0.06 ns of
-`scan_en` arrival; the stagger cell's select latch closes about as its
-mux sees the edge, and the fix belongs in the stagger cell (run 20's
-record gives the arrivals). Revision 2's hand-off views stopped in run 20
-on a fault of the hand-off target, which compared its SPEF with release
-1.0's; the target now takes each level's flow folder. Run with that fix on run
-20's revision 2 database, outside the one-piece run, it built all 25
-views into `build/handoff_rev2` and its checks passed. The layout of revision 2 in
-run 20 is `runs/layout_rev2.png`, and `runs/layout_rev2_eco.png` marks the
-ECO's cells on the die.
+matched its row, 20 of 20. The ECO adds 405 cells, removes 11, resizes and
+moves none, and reroutes 1,258 nets (`frozen` 7 of 7, `goals` 6 of 6).
+The own scripts pass on both levels but two listed misses: the clock tree
+check fails on both, now that it also measures skew over every clock sink
+(below), and **the stagger gate simulation fails on revision 2 at the slow
+corner**, with a 0.30 ns runt at core group 3's stagger output when
+`scan_en` rises 1 ns before a shift edge (outside the 6 ns settling rule,
+but inside the low phase that review R5 sweeps). Release 1.0 passes that
+window by 0.06 ns of `scan_en` arrival; the stagger cell's select latch
+closes about as its mux sees the edge, and the fix belongs in the stagger
+cell (run 20's record gives the arrivals). The bench run `bus_hold` passes
+on the patched RTL and, in `gatesim`, on revision 2's final netlist.
+`make signoff` ended with status 2 on those two own-script misses, after
+building both levels' hand-off views (232 min).
+The layout of revision 2 is `runs/layout_rev2.png`, and
+`runs/layout_rev2_eco.png` marks the ECO's cells on the die (drawn from the
+checkout's build of the same commit, whose netlist and reports match run
+21's).
 
 The project's own scripts write to `build/own_checks/dfp` and
 `build/own_checks/dfp_rev2` under `make signoff` (`OWN_OUT`).
@@ -116,7 +141,7 @@ project's own scripts on that database.
 | Hold, every mode and corner | met | met: +0.030 ns worst (bist, fast corner) | 18 |
 | `scan_en` settling (6 ns before the rising edge) | met at every `SCE`, clock gate and stagger latch | 3.2 ns from the pin to the latest stagger latch (slow); `SCE` setup slack at least 10 ns | 18 |
 | clk_core insertion from the pin, pad cell included | at most 3.5 ns | 3.228 ns slow (pad 0.424 ns), 1.383 ns fast | 18 (`clock_tree_check.sh`) |
-| Skew in each domain and shift group | at most 0.6 ns | 0.38 ns in a domain (slow) | 18 (`clock_tree_check.sh`) |
+| Skew in each domain and shift group | at most 0.6 ns | **missed** over every clock sink: clk_core domain 2.270 ns (slow), 0.977 ns (fast), cam_clk 2.333 ns (slow), five clk_core shift groups 0.669 to 1.193 ns (slow). Over registers alone 0.377 ns (slow). The SRAM clock pins are tapped early (2.02 to 2.44 ns against 2.85 to 3.23 ns), and lockup and clock path latches from 0.96 ns | 21 (`clock_tree_check.sh`) |
 | Function-mode port registers | within 2% of the period or 300 ps of the mean | within 0.1 ns | 18 (`clock_tree_check.sh`) |
 | Clock pin slew | at most 150 ps (typical) | met | 18 |
 | Slew and load at every pin | the kit's and the macros' limits | met | 18 |
@@ -141,29 +166,30 @@ project's own scripts on that database.
 | LVS | clean | clean | 18 |
 | DRC | clean | clean: the kit's main decks pass (a release runs no extra rules; they passed on the same layout in run 17); 877 recommended-rule markers inside the pad cells not counted (cause in run 14) | 18 |
 
-### Revision 2 (run 20)
+### Revision 2 (run 21)
 
 Revision 2 is held to release 1.0's locked limits; the ECO's own goals are
-in `signoff/dfp_rev2.toml`. Figures are from run 20's sign-off of
+in `signoff/dfp_rev2.toml`. Figures are from run 21's sign-off of
 `dfp_rev2` and the own scripts on its final database.
 
 | Target | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| ECO cells added, removed, moved | goals 2,000, 1,500, 0 | 397, 9, 0 (none resized) | 20 (`frozen`, `goals`) |
-| Nets rerouted | goal 1,500 | 1,163 | 20 |
-| Kept from release 1.0 | ports, pins, pin order, outline, placement, clock tree | 7 of 7 (placement and clock tree with the listed `except`) | 20 (`frozen`) |
-| Equivalence with the patched RTL | proved | passes | 20 (`equiv`) |
-| Cells | as release 1.0 | `synth_cells` 40,884; 53,149 placed | 20 |
-| Setup, every mode, slow corner | met | +0.605 ns (func, bist); stagger latches 2.77 ns to spare | 20 |
-| Hold, every mode and corner | met | +0.061 ns worst (bist, fast); func +0.067 ns (`capture[28]` to `odd_entry_held[3]`) | 20 |
-| Slew, load, fanout | the kit's and the macros' limits | met (`electrical` 37 of 37) | 20 |
-| clk_core register skew (slow) | at most 0.6 ns a group | 0.352 ns over the domain; clock tree check passes | 20 |
-| Scan chains | 6, lengths within 2% | 841 to 842 flops, no new lockup latch; shift simulation passes | 20 |
-| Flops on one shift edge | at most 30% | 23.3% | 20 |
-| Stagger outputs with SDF (review R5) | one edge a period | **missed** at the slow corner, `scan_en` 1 ns before the edge: 0.29 ns runt at core group 3; fast corner passes | 20 |
-| Static IR drop, function and shift | at most 1.6% | 0.29% (53.15 mW), 0.16% (44.50 mW) | 20 |
-| Bench, mutants, coverage on the patched RTL | pass | 17 of 17 runs; mutants and coverage pass | 20 |
-| Routing, DRC, LVS, antennas | clean | clean | 20 |
+| ECO cells added, removed, moved | goals 2,000, 1,500, 0 | 405, 11, 0 (none resized) | 21 (`frozen`, `goals`) |
+| Nets rerouted | goal 1,500 | 1,258 | 21 |
+| Kept from release 1.0 | ports, pins, pin order, outline, placement, clock tree | 7 of 7 (placement and clock tree with the listed `except`) | 21 (`frozen`) |
+| Equivalence with the patched RTL | proved | passes | 21 (`equiv`) |
+| Cells | as release 1.0 | `synth_cells` 40,954; 53,166 placed | 21 |
+| Setup, every mode, slow corner | met | +0.615 ns (func, bist); stagger latches 2.75 ns to spare | 21 |
+| Hold, every mode and corner | met | +0.060 ns worst (bist, fast, `cam_data[2]`); func +0.066 ns (`capture[28]` to `odd_entry_held[3]`) | 21 |
+| Slew, load, fanout | the kit's and the macros' limits | met (`electrical` 37 of 37) | 21 |
+| Skew in each domain and shift group | at most 0.6 ns | **missed** over every clock sink, as release 1.0, whose tree revision 2 keeps: clk_core domain 2.270 ns (slow), 0.977 ns (fast); over registers alone 0.377 ns (slow) | 21 (`clock_tree_check.sh`) |
+| Scan chains | 6, lengths within 2% | 841 to 843 flops (5,052), no new lockup latch; shift simulation passes | 21 |
+| Flops on one shift edge | at most 30% | 23.3% | 21 |
+| Stagger outputs with SDF (review R5) | one edge a period | **missed** at the slow corner, `scan_en` 1 ns before the edge: 0.30 ns runt at core group 3; fast corner passes | 21 |
+| Static IR drop, function and shift | at most 1.6% | 0.29% (53.18 mW), 0.16% (44.50 mW) | 21 |
+| Map bus with `cam_clk` stopped (interface, section 6.2) | a second beat survives a soft reset or a BIST start | bench `bus_hold` passes on the RTL and the final netlist; fails on the patch without the mend | 21 (`bench`, `gatesim`) |
+| Bench, mutants, coverage on the patched RTL | pass | `bench` 17 of 17 items (12 runs, `bus_hold` among them); mutants 100% and 85% in control; coverage 99.4% of lines, 99.1% of branches | 21 |
+| Routing, DRC, LVS, antennas | clean | clean (`routing` 6 of 6, `drc` 3 of 3, `lvs` 25 of 25, `antenna`) | 21 |
 
 ## Hand-off views
 
@@ -247,7 +273,7 @@ sign-off command does not:
 | `scripts/reset_x_sim.sh` | no control output is unknown after reset (Icarus, four-state) |
 | `scripts/shift_edges.tcl` | scan flops on one shift edge |
 | `scripts/hold_buffers.tcl` | hold-buffer area |
-| `scripts/clock_tree_check.sh` | insertion, skew per domain and shift group, shift edges, both corners |
+| `scripts/clock_tree_check.sh` | insertion, skew over registers and over every clock sink (SRAM clock pins and latches included) per domain and shift group, shift edges, both corners |
 | `scripts/bist_gate_sim.sh` | BIST on the final netlist at five cam_clk phases with a map FIFO fault |
 | `scripts/stagger_gate_sim.sh` | stagger outputs with SDF through capture, shift and capture |
 | `scripts/pad_input_antenna.py` | antenna ratios of the output pads' core-side inputs, which the kit's LEF leaves unjudged (`pad-antenna-fault` must fail) |
@@ -293,6 +319,35 @@ checked against flat timing.
 
 Open, or not judged by the command in run 18:
 
+- **Skew over every clock sink misses 0.6 ns in both levels** (listed in
+  `signoff/pending`). `clock_tree_check.sh` measured it only over
+  registers until run 21, and the targets table gave that figure as met.
+  Over every clock pin that the timer lists, the clk_core domain spreads
+  2.270 ns at the slow corner and 0.977 ns at the fast corner (run 21,
+  release 1.0). The tree taps the SRAM clock pins ahead of the registers
+  (`macro_advance`, `flow/stages/clock_tree.tcl`) for the macros' `DIN`
+  hold and read path (specification, section 3.2), and the lockup latches
+  and the clock path's latches take their clock at the heads of their
+  branches. The worst SRAM input hold slack is 0.11 ns at the fast corner,
+  so taps within 0.6 ns of the registers need a new clock tree for release
+  1.0 with hold repair at the macro inputs. Revision 2 keeps release 1.0's
+  tree. No attempt at it has been made.
+- **Release 1.0 loses a map beat when `cam_clk` stops** between the two
+  beats of a result and a soft reset or a BIST run follows (interface,
+  section 6.2). Revision 2 mends it; release 1.0's RTL and bench are
+  unchanged.
+- Revision 2's `bus_hold` run tries one point of each case: `cam_clk`
+  stops at the falling edge after the chosen beat, one result a part, with
+  no sweep of the restart against `clk_core`. The withdrawn first beat is
+  tried with `CORE_RESET` only and the BIST part's soft reset is
+  `CAMERA_RESET` only. A held second beat is compared with what was on the
+  bus when `cam_clk` stopped, not with the model, and in the BIST part the
+  held result is an invalid marker (`0x8000` in both beats), so a repeated
+  first beat would pass there; the soft reset parts have distinct beats.
+  With `cam_clk` stopped, BIST is refused until a waiting second beat has
+  left, so with the camera unplugged in the middle of a result BIST needs
+  `cam_clk` or `rst_n` first (integration notes, section 4).
+
 - The insides of the SRAMs and pad cells are black boxes in DRC and LVS.
   There are 877 recommended-rule markers (Pad.fR) inside the pad cells,
   from the kit's pad cells against its bond pad, as run 14 traced. A
@@ -308,12 +363,13 @@ Open, or not judged by the command in run 18:
   mode. The 48 SPI registers on function-mode port paths stay listed,
   since their group shifts first, and `clock_tree_check.sh` holds them to
   their mean arrival instead.
-- Revision 2 misses one own script: the stagger gate simulation (review
-  R5) at the slow corner, where `scan_en` raised 1 ns before a shift edge
-  reaches core group 3's select latch 0.13 ns before it closes and the mux
-  gives a 0.29 ns runt (run 20). Release 1.0 has 0.19 ns there and passes.
-  The stagger cell's latch closes about as the mux sees the edge; a fix in
-  the stagger cell is not yet made, and release 1.1 waits for it.
+- Revision 2 also misses the stagger gate simulation (review R5, listed
+  in `signoff/pending`) at the slow corner, where `scan_en` raised 1 ns
+  before a shift edge reaches core group 3's select latch 0.13 ns before
+  it closes and the mux gives a 0.29 ns runt (run 20; 0.30 ns in run 21).
+  Release 1.0 has 0.19 ns there and passes. The stagger cell's latch
+  closes about as the mux sees the edge; a fix in the stagger cell is not
+  yet made, and release 1.1 waits for it.
 - The stagger select latches borrow, so the command's worst setup slack in
   shift and capture reads 0.000 ns. `scripts/worst_paths.py` gives the
   borrow to spare (2.83 ns at the slow corner in run 18).
