@@ -434,6 +434,10 @@ it holds a few words. The next line's pixels arrive while the core pads a
 short line, so its 259 places (256 words and three read registers) absorb the
 padding of up to about 280 missing pixels without loss after 10 cycles of
 line blanking, and about 1.15 more for every further cycle of blanking. The
+read side fills its three registers while the word at the head waits for the
+padding to end, so all 259 places fill. The bench's run ``edges`` fills them
+exactly behind a held head and then overflows them by one pixel (test case
+``depth``). The
 map FIFO fills at up to one
 result every two core cycles on a result row (57.5 million a second) and
 drains at one result every two camera cycles (50 million a second). Over a

@@ -214,6 +214,50 @@ def case_edges(taps):
 
 
 # ----------------------------------------------------------------------------
+# Case depth
+# ----------------------------------------------------------------------------
+
+# The pixel FIFO's depth (interface, section 4; specification, section 8.2).
+# A one-pixel line makes the core pad 1,023 pixels. A second one-pixel line
+# that follows at once waits at the FIFO's head meanwhile, with its marker
+# behind it, and the short line after those two words arrives with the head
+# already held. The FIFO's 259 places then take the two words and 257 of
+# the short line's pixels. In frame 0 the short line has 257 pixels and
+# fills the FIFO exactly. In frame 1 it has one pixel more, which finds the
+# FIFO full: the chip drops it and completes the line from its first 257
+# pixels, so frame 1's expected maps come from those. Four whole lines come
+# after the short line, so that the last row of results has it in its
+# window and the one-pixel lines outside. The configuration and reference
+# are those of edges, so that a bench run can send these frames after
+# edges' frames without loading them again.
+PIXEL_FIFO_DEPTH = 259
+DEPTH_SHORT_KEPT = PIXEL_FIFO_DEPTH - 2
+DEPTH_LENGTHS    = tuple((LINE_WIDTH,) * 4 + (1, 1, length) + (LINE_WIDTH,) * 4
+                         for length in (DEPTH_SHORT_KEPT, DEPTH_SHORT_KEPT + 1))
+
+
+def case_depth(taps):
+    config, reference, _ = case_edges(taps)
+    rng = random.Random(0xDE9)
+    frequency = config.carrier_freq / (1 << 24)
+
+    frames = []
+    kept = []
+    for index, lengths in enumerate(DEPTH_LENGTHS):
+        lines = []
+        for y, length in enumerate(lengths):
+            row = 40 + 12 * index + y
+            lines.append([fringe_pixel(x, frequency, glass(x, row), offset=noise(rng, 40))
+                          for x in range(length)])
+        frames.append(lines)
+        # Only the short line that waits behind the held head loses pixels
+        kept.append([line[:DEPTH_SHORT_KEPT] if 1 < len(line) < LINE_WIDTH else line
+                     for line in lines])
+
+    return config, reference, frames, kept
+
+
+# ----------------------------------------------------------------------------
 # Case random
 # ----------------------------------------------------------------------------
 
@@ -288,17 +332,19 @@ def case_noglass(taps):
 CASES = (("fringe",  case_fringe),
          ("edges",   case_edges),
          ("random",  case_random),
-         ("noglass", case_noglass))
+         ("noglass", case_noglass),
+         ("depth",   case_depth))
 
 
 # A case without a reference captures it from its first line, and its
-# reference file holds the captured entries.
-def write_case(folder, name, config, reference, frames):
+# reference file holds the captured entries. A case may give the lines as
+# the chip keeps them, where it drops pixels by design, for its expected maps.
+def write_case(folder, name, config, reference, frames, kept=None):
     stats = {}
     if reference is None:
-        reference, expected = model.run_capture_stream(frames, config, stats)
+        reference, expected = model.run_capture_stream(kept or frames, config, stats)
     else:
-        expected = model.run_stream(frames, config, reference, stats)
+        expected = model.run_stream(kept or frames, config, reference, stats)
     pixels = model.stream_words(frames)
     if pixels[0] > 0xFFFF:
         raise ValueError(f"{name}: {pixels[0]} pixels do not fit the 16-bit count")
@@ -319,8 +365,7 @@ def write_case(folder, name, config, reference, frames):
 def generate(folder, taps, names):
     for name, build in CASES:
         if name in names:
-            config, reference, frames = build(taps)
-            write_case(folder, name, config, reference, frames)
+            write_case(folder, name, *build(taps))
 
 
 def stale_files(folder, taps, names):

@@ -78,3 +78,15 @@ reason = "core group 5 registers of the map FIFO's write side that revision 2 ad
 scheme = "synchroniser"
 from   = ["u_core.u_map_output.beat_valid"]
 reason = "map launch valid level, seen by the core through a two-flop synchronizer so that the map FIFO reads empty only with the bus idle"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+
+# The pixel FIFO stops prefetching while its head is held, so that it takes
+# fewer than its 259 words while the core pads a short line. The bench's run
+# edges fills it to exactly its depth behind a held head.
+[[fault]]
+patch = "tests/cases/fault_pixel_fifo_room.patch"
+build = "make rev2-sources"
+fails = "bench"

@@ -1046,9 +1046,21 @@ module dfp_tb;
     // Run: edges
     // ------------------------------------------------------------------------
 
+    // The depth case: four whole lines, two one-pixel lines, a short line,
+    // and four whole lines. The second one-pixel line starts two camera
+    // cycles after the first, so that its first word waits at the FIFO's
+    // head while the core pads the first; the short line starts 20 cycles
+    // later, when the head is held, and the next whole line once the core
+    // has padded all three.
+    localparam int DEPTH_FIRST_AT  = 4;
+    localparam int DEPTH_HEAD_GAP  = 2;
+    localparam int DEPTH_SHORT_GAP = 20;
+    localparam int DEPTH_DRAIN_GAP = 2400;
+
     task automatic run_edges();
-        int gaps;
-        int start_words;
+        int          gaps;
+        int          start_words;
+        case_vectors depth;
 
         stage = "edges setup";
         chip_reset();
@@ -1099,6 +1111,34 @@ module dfp_tb;
             check_frame(edges, frame);
         drain();
         expect_reg(REG_ERRORS, SHORT_LINE | LONG_LINE, "ERRORS after the frames that follow");
+
+        // The pixel FIFO holds 259 words (interface, section 4), and it
+        // takes them while its head is held. While the core pads the first
+        // one-pixel line, the second one's first word and marker and the
+        // short line's 257 pixels all fit. In the second frame the short
+        // line's 258th pixel finds the FIFO full: it is dropped with
+        // ERRORS.PIXEL_OVERFLOW, and the line is completed from its first
+        // 257 pixels, which the case's expected maps hold.
+        stage = "edges pixel FIFO depth";
+        depth = load_case("depth");
+        if (depth.config_word != edges.config_word || depth.reference != edges.reference)
+            error("the depth case's configuration or reference differs from edges'");
+        write_reg(REG_ERRORS, 32'h1F);
+        camera.short_margin = -LINE_PIXELS;
+        for (int frame = 0; frame < depth.frames(); frame++) begin
+            for (int line = 0; line < depth.frame_line_count[frame] - 1; line++)
+                camera.blank_schedule.push_back(line == DEPTH_FIRST_AT     ? DEPTH_HEAD_GAP :
+                                                line == DEPTH_FIRST_AT + 1 ? DEPTH_SHORT_GAP :
+                                                line == DEPTH_FIRST_AT + 2 ? DEPTH_DRAIN_GAP :
+                                                                             DEFAULT_LINE_BLANK);
+            check_frame(depth, frame);
+            drain();
+            expect_reg(REG_ERRORS, frame == 0 ? SHORT_LINE : PIXEL_OVERFLOW | SHORT_LINE,
+                       frame == 0 ? "ERRORS after a short line that fills the pixel FIFO"
+                                  : "ERRORS after a short line one pixel over the pixel FIFO's depth");
+            write_reg(REG_ERRORS, 32'h1F);
+        end
+        camera.short_margin = SHORT_LINE_MARGIN;
     endtask
 
     // ------------------------------------------------------------------------
