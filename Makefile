@@ -48,8 +48,8 @@ mutants:
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-release ci-rev2
 
-ci-release: model-check unit reset-sweep mutant-proofs mutants check-floorplan check-floorplan-fault \
-    handoff-pinout-fault early
+ci-release: model-check unit drc-rules-fault reset-sweep mutant-proofs mutants check-floorplan \
+    check-floorplan-fault handoff-pinout-fault early
 
 ci-rev2: rev2-mutants rev2-early
 
@@ -699,6 +699,28 @@ pad-antenna-fault:
 	    echo "FAIL  the pad input antenna check counted overlapping plates more than once"; exit 1; \
 	fi; \
 	echo "PASS  the pad input antenna check fails on the three overloaded nets alone"
+
+# The own DRC deck of the kit's rule TM2.bR (signoff/rules/, run by the
+# command's drc check) on its bad input: a layout of TopMetal2 line pairs on
+# both sides of each limit (tests/cases/topmetal2_wide_space.py). The deck
+# must mark the bad gaps once each and no good one, and the judge must fail
+# on a report with no marker.
+DRC_RULES_FAULT := $(CURDIR)/build/faults/topmetal2_wide_space
+DRC_RULES_CASES := tests/cases/topmetal2_wide_space.py
+
+.PHONY: drc-rules-fault
+drc-rules-fault:
+	@mkdir -p $(DRC_RULES_FAULT) && rm -f $(DRC_RULES_FAULT)/*
+	$(PYTHON) $(DRC_RULES_CASES) --gds $(DRC_RULES_FAULT)/cases.gds
+	@klayout -b -r signoff/rules/topmetal2_wide_space.drc -rd input=$(DRC_RULES_FAULT)/cases.gds \
+	    -rd top_cell=tm2_cases -rd report=$(DRC_RULES_FAULT)/cases.lyrdb > $(DRC_RULES_FAULT)/deck.log 2>&1 \
+	    || { cat $(DRC_RULES_FAULT)/deck.log; echo "FAIL  the TM2.bR deck did not run"; exit 1; }
+	$(PYTHON) $(DRC_RULES_CASES) --check $(DRC_RULES_FAULT)/cases.lyrdb
+	@sed -e '/<item>/,/<\/item>/d' $(DRC_RULES_FAULT)/cases.lyrdb > $(DRC_RULES_FAULT)/empty.lyrdb; \
+	if $(PYTHON) $(DRC_RULES_CASES) --check $(DRC_RULES_FAULT)/empty.lyrdb > $(DRC_RULES_FAULT)/empty.log 2>&1; then \
+	    cat $(DRC_RULES_FAULT)/empty.log; echo "FAIL  the TM2.bR judge passed a report with no marker"; exit 1; \
+	fi; \
+	echo "PASS  the TM2.bR judge fails on a report with no marker"
 
 # Every script runs, and the target fails if any of them failed
 own-checks:

@@ -375,7 +375,13 @@ every long transfer is register to register.
 Signals route on Metal1 to Metal5 and TopMetal1, and TopMetal2 carries
 power only. The grid has Metal1 rails, Metal5 straps across the macros'
 Metal4 supply pins, TopMetal1 straps north to south and TopMetal2 straps east
-to west, joined to a core ring fed by the ten core supply pads.
+to west, joined to a core ring fed by the ten core supply pads. The ring's
+sides are 10 um wide. Its two TopMetal2 sides run parallel along the whole
+core and stand 5 um apart, as the kit's recommended rule TM2.bR (SG13G2
+layout rules, section 5.25) asks beside a TopMetal2 line wider than 5 um over
+a parallel run of more than 50 um; its TopMetal1 sides stand 3 um apart. The
+sign-off command's DRC runs that rule from the project's own deck
+(``signoff/rules/topmetal2_wide_space.drc``).
 
 7.4 Clock tree
 --------------

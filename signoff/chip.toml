@@ -221,3 +221,12 @@ name   = [
     "scan_*lockup_*",
 ]
 reason = "scan_en reaches every scan flop and stagger select latch, so each is a port register in shift and capture. Every stagger group shifts on its own edge, and the select latches follow the delayed clock in capture too. The camera group and core group 3 (CORDIC) share the shift edge nearest the mean arrival and are left out, so that their registers, the camera port registers among them, are held to the mean in every mode. The names take no mode, so the 48 SPI registers on function-mode port paths, whose group shifts first, are held to their mean arrival by scripts/clock_tree_check.sh instead"
+
+# ------------------------------------------------------------------------------
+# Own DRC decks
+# ------------------------------------------------------------------------------
+
+# The kit's recommended rule TM2.bR (SG13G2 layout rules, section 5.25),
+# which the command's DRC leaves out
+[decks]
+own = ["signoff/rules/topmetal2_wide_space.drc"]

@@ -28,9 +28,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 
 # The ring sits in the 40 um between the core and the pad cells and is fed
-# by the core supply pads' pins on its two layers.
+# by the core supply pads' pins on its two layers. Its 10 um TopMetal2 sides
+# run parallel over the whole core, so they stand 5 um apart: the kit's rule
+# TM2.bR (layout rules, section 5.25) asks for 5.0 um beside a TopMetal2 line
+# wider than 5.0 um over a parallel run of more than 50 um. TopMetal1 has no
+# such rule and keeps 3 um.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} \
     -core_offsets 4.0 -connect_to_pads
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
