@@ -47,6 +47,14 @@ mutants:
 
 ci:
 	$(MAKE) --no-print-directory -j2 --output-sync=target ci-release ci-rev2
+	$(MAKE) --no-print-directory ci-faults
+
+# The command's faults check on both levels, once nothing else writes to
+# the build folder that it copies: each [[fault]] must fail the check it names
+.PHONY: ci-faults
+ci-faults:
+	$(SIGNOFF) run signoff/dfp.toml -j $(THREADS) --only faults --out build/signoff/faults
+	$(SIGNOFF) run signoff/dfp_rev2.toml -j $(THREADS) --only faults --out build/signoff/rev2_faults
 
 ci-release: model-check unit drc-rules-fault reset-sweep mutant-proofs mutants check-floorplan \
     check-floorplan-fault handoff-pinout-fault early
@@ -721,6 +729,12 @@ drc-rules-fault:
 	    cat $(DRC_RULES_FAULT)/empty.log; echo "FAIL  the TM2.bR judge passed a report with no marker"; exit 1; \
 	fi; \
 	echo "PASS  the TM2.bR judge fails on a report with no marker"
+
+# Picture of the core ring's TopMetal2 sides at the middle of the south side
+.PHONY: ring-picture
+ring-picture: gds
+	TMPDIR=/tmp QT_QPA_PLATFORM=offscreen klayout -zz -r scripts/ring_picture.py \
+	    -rd gds=$(FINAL_GDS) -rd png=runs/ring_tm2_south.png
 
 # Every script runs, and the target fails if any of them failed
 own-checks:
