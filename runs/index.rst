@@ -28,7 +28,8 @@ Area is that of the standard cells, pads and SRAMs aside, with the die where
 the record gives it. Runs 17 and 18 take the sign-off figures
 ``cell_area_um2`` and ``die_area_um2`` from ``runs/signoff.csv``, the row
 that run 17 wrote and run 18's ``record`` check matched. Runs 20 and 21 take
-revision 2's figures from the ``dfp_rev2`` row that each wrote. Run 13 takes the
+revision 2's figures from the ``dfp_rev2`` row that each wrote, and run 22
+both levels' figures from the rows that its ``record`` checks matched. Run 13 takes the
 same figures from its own row. Runs 02 and 10 to 12 take the cell area from
 the flow's area report, and runs 02 and 10 give the die outline of the
 floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
@@ -267,3 +268,13 @@ floorplan. Run 01's figure is its netlist's 2.68 mm2 less the pads
      - 53,166 placed, 40,954 synthesized; ECO 405 added, 11 removed
      - 856,108 um2, die 6,593,037 um2
      - 21_map_bus_hold.rst
+   * - 22
+     - core ring TopMetal2 sides 5 um apart for the kit's rule TM2.bR (own deck in the command's ``drc``), and the pixel FIFO's depth in the bench; both levels rebuilt in the checkout, not in one piece: SIGNOFF PASS ``dfp`` and ``dfp_rev2``, ``record`` 20 of 20 on each, ``faults`` 1 of 1 on each; the listed clock tree and stagger misses stand
+     - +0.661 (clk_core, release 1.0), +0.615 (revision 2); 0.000 at the borrowing stagger latches
+     - 0
+     - +0.030 (release 1.0), +0.060 (revision 2), bist, fast
+     - 0
+     - 0 router; kit-deck DRC and the own TM2.bR deck pass on both levels
+     - 52,712 (release 1.0) and 53,166 (revision 2) placed; ECO 405 added, 11 removed
+     - 845,991 and 856,108 um2, die 6,593,037 um2
+     - 22_ring_spacing_fifo_depth.rst

@@ -227,6 +227,7 @@ reason = "scan_en reaches every scan flop and stagger select latch, so each is a
 # ------------------------------------------------------------------------------
 
 # The kit's recommended rule TM2.bR (SG13G2 layout rules, section 5.25),
-# which the command's DRC leaves out
+# checked transparently: the kit's deck checks it with shielding, and the
+# wide line's own edge then hides the gap
 [decks]
 own = ["signoff/rules/topmetal2_wide_space.drc"]

@@ -5,9 +5,12 @@
 # The kit's recommended rule TM2.bR (SG13G2 layout rules, section 5.25): where
 # a TopMetal2 line wider than 5.0 um runs parallel to other TopMetal2 for more
 # than 50.0 um, the two stand at least 5.0 um apart. Inductor regions (IND)
-# are exempt. The sign-off command's DRC leaves this rule out, so it runs
-# here as one of the command's own decks ([decks] own in signoff/dfp.toml):
-# source($input, $top_cell) and report(..., $report) follow its convention.
+# are exempt. The kit's deck, which the sign-off command runs, checks the
+# rule with shielding, and a wide line's own edge then hides its gap to the
+# next line: it marked neither release 1.0's core ring nor a plain bad pair.
+# This deck runs as one of the command's own decks ([decks] own in
+# signoff/chip.toml): source($input, $top_cell) and report(..., $report)
+# follow its convention.
 #
 # The bad input is tests/cases/topmetal2_wide_space.py, whose layout must give
 # exactly the markers that it lists (make drc-rules-fault).

@@ -29,17 +29,44 @@ with every mode at the slow, typical and fast corners, `lock` judged, and
 `runs/signoff.csv` (run 17's, which run 18 repeats). `signoff/pending` is
 empty. Every own script passed, and every bad input failed as it must.
 The record is `runs/18_release_1_0.rst`. Later commits add checks,
-documents and records, and none of them enters the layout. One of them
-changes the testbench's memory models, which now judge no sample taken
-before the first reset. CI runs the command's `bench`, `mutants` and
-`coverage` checks on every commit, and `signoff run --only gatesim` on run
-18's build with the changed models passed 22 of 22 items. The RTL is
-frozen, and later RTL changes need a reason from a report, a review or a
-failing test. Two findings on release 1.0 stand open (see "Closed and
-open"): the clock tree check now measures skew over every clock sink as
-well, which release 1.0 misses, and its map bus loses a result's second
-beat when `cam_clk` stops and a soft reset or BIST follows, which
-revision 2 mends.
+documents and records. One of them changes the testbench's memory models,
+which now judge no sample taken before the first reset, and one changes the
+layout: the core ring's TopMetal2 sides (see "Known issues"). CI runs the
+command's `bench`, `mutants`, `coverage` and `faults` checks on every
+commit, and `signoff run --only gatesim` on run 18's build with the changed
+models passed 22 of 22 items. The RTL is frozen, and later RTL changes need
+a reason from a report, a review or a failing test. Three findings on
+release 1.0 stand open: the clock tree check now measures skew over every
+clock sink as well, which release 1.0 misses; its map bus loses a result's
+second beat when `cam_clk` stops and a soft reset or BIST follows, which
+revision 2 mends (both under "Closed and open"); and its GDS breaks the
+kit's recommended rule TM2.bR, which the flow now mends ("Known issues").
+
+### Known issues
+
+- **`dfp:drc:rule/TM2.bR`: release 1.0's GDS breaks the kit's recommended
+  rule TM2.bR** (SG13G2 layout rules, section 5.25: 5.0 um beside a
+  TopMetal2 line wider than 5.0 um over a parallel run of more than 50 um)
+  at two places in `dfp_chip`, (1243.68, 438.10) and (1243.68, 2215.46) um.
+  The core ring's 10 um TopMetal2 sides stood 3 um apart along the south
+  and north sides of the core. The sign-off command's DRC runs the kit's
+  deck with this rule, but the deck checks it with shielding, and the wide
+  line's own edge hides the gap, so run 18 passed. The layout built from this
+  checkout has them 5 um apart (`flow/stages/pdn.tcl`), and the command
+  runs the rule at every sign-off of both levels from the project's own
+  deck (`signoff/rules/topmetal2_wide_space.drc`, item
+  `drc:own/topmetal2_wide_space`). In run 22 the deck marked nothing on the
+  rebuilt release 1.0 and revision 2, and marked the two places on a copy
+  of the final GDS with release 1.0's ring sides drawn back. The kit's
+  installed TopMetal2 deck marks neither that copy nor the deck's bad
+  input, since its check is shielded by the wide line's own edge; the own
+  deck is held to the rule's text by its bad input
+  (`make drc-rules-fault`). `runs/ring_tm2_south.png` shows the two sides
+  at the middle of the south side (10 um scale bar; TopMetal2 orange,
+  TopMetal1 blue). Every figure of release 1.0's recorded row came
+  out the same with the mended ring (`record` 20 of 20, run 22). Release
+  1.0 as signed off (commit `992eb9e`) keeps the fault; no release with
+  the mend has been made.
 
 ## Revision 2 (signed off by the command; release 1.1 not made)
 
@@ -58,8 +85,11 @@ keeps the map FIFO from reading empty while a beat is on the bus, so no
 BIST starts over it (BIST clocks the camera side from `clk_core` while
 `map_clk` stays on the stopped `cam_clk`).
 
-Release 1.0 stays as it is: `rtl/`, `tb/` and the constraints are
-unchanged, and `make` rebuilds its database exactly. The release's repair
+Release 1.0's `rtl/` and constraints are unchanged, and its bench has
+gained checks (the pixel FIFO's depth, run 22). `make` rebuilds its
+database with one change, the core ring's TopMetal2 sides 5 um apart
+("Known issues"), and every figure of its recorded row came out the same
+in run 22. The release's repair
 stage (`flow/stages/route_eco.tcl`) numbers its new cells after any that an
 earlier run of it left, so that revision 2 can run it on the released
 database, and when revision 2 runs it (`ECO_TRUNK_KEEPOUT`) it keeps new
@@ -114,16 +144,30 @@ The layout of revision 2 is `runs/layout_rev2.png`, and
 checkout's build of the same commit, whose netlist and reports match run
 21's).
 
+Run 22 (`runs/22_ring_spacing_fifo_depth.rst`) rebuilt both levels in the
+checkout with the core ring's TopMetal2 sides 5 um apart and the bench's
+pixel FIFO depth stage, in pieces (`make gds`, then `make rev2-gds` beside
+`make signoff-dfp`, then `make signoff-rev2` and `make handoff`). It ended
+
+    SIGNOFF PASS dfp: 31 passed; not applicable: frozen, rebuilt, levels
+    SIGNOFF PASS dfp_rev2: 32 passed; not applicable: rebuilt, levels
+
+with `record` 20 of 20 on both levels (every figure as recorded), `faults`
+1 of 1 on both, and `drc` 4 of 4 with the own TM2.bR deck. The ECO's
+figures, the own scripts' results and the two listed misses are those of
+run 21.
+
 The project's own scripts write to `build/own_checks/dfp` and
 `build/own_checks/dfp_rev2` under `make signoff` (`OWN_OUT`).
 
 CI (`make ci`) runs for release 1.0 the model tests, unit benches, reset
-sweep, mutant proofs, `lock`, `design`, `bench`, `mutants` and `coverage`,
-the flow to placement with the floorplan check, and `signoff run --early` on
-the placed database. For revision 2 it runs `lock`, `design`, `bench`,
-`mutants` and `coverage` on the patched RTL, and `signoff run --early` on
-its synthesized netlist, whose four scan items are listed as early pending
-rows because the chains are stitched only after placement.
+sweep, mutant proofs, the TM2.bR deck's bad input, `lock`, `design`,
+`bench`, `mutants` and `coverage`, the flow to placement with the floorplan
+check, and `signoff run --early` on the placed database. For revision 2 it
+runs `lock`, `design`, `bench`, `mutants` and `coverage` on the patched
+RTL, and `signoff run --early` on its synthesized netlist, whose four scan
+items are listed as early pending rows because the chains are stitched only
+after placement. Last it runs `faults` on both levels.
 
 ## Targets
 
@@ -165,6 +209,8 @@ project's own scripts on that database.
 | Routing, antennas, grid | clean | clean | 18 |
 | LVS | clean | clean | 18 |
 | DRC | clean | clean: the kit's main decks pass (a release runs no extra rules; they passed on the same layout in run 17); 877 recommended-rule markers inside the pad cells not counted (cause in run 14) | 18 |
+| DRC, the kit's recommended rule TM2.bR | clean | clean with the core ring's TopMetal2 sides 5 um apart (own deck, `drc` 4 of 4); release 1.0 as signed off in run 18 breaks it at two places (see "Known issues") | 22 |
+| Pixel FIFO depth (interface, section 4) | 259 words | bench run `edges`: 259 words taken behind a held head with no loss, and the next pixel dropped with `ERRORS.PIXEL_OVERFLOW`; fails with the prefetch stopped behind a held head (`faults`) | 22 |
 
 ### Revision 2 (run 21)
 
@@ -189,7 +235,8 @@ in `signoff/dfp_rev2.toml`. Figures are from run 21's sign-off of
 | Static IR drop, function and shift | at most 1.6% | 0.29% (53.18 mW), 0.16% (44.50 mW) | 21 |
 | Map bus with `cam_clk` stopped (interface, section 6.2) | a second beat survives a soft reset or a BIST start | bench `bus_hold` passes on the RTL and the final netlist; fails on the patch without the mend | 21 (`bench`, `gatesim`) |
 | Bench, mutants, coverage on the patched RTL | pass | `bench` 17 of 17 items (12 runs, `bus_hold` among them); mutants 100% and 85% in control; coverage 99.4% of lines, 99.1% of branches | 21 |
-| Routing, DRC, LVS, antennas | clean | clean (`routing` 6 of 6, `drc` 3 of 3, `lvs` 25 of 25, `antenna`) | 21 |
+| Routing, DRC, LVS, antennas | clean | clean (`routing` 6 of 6, `drc` 4 of 4 with the own deck of the kit's rule TM2.bR, `lvs` 25 of 25, `antenna`) | 22 |
+| Pixel FIFO depth (interface, section 4) | 259 words | bench run `edges` (stage `edges pixel FIFO depth`) passes on the RTL and the final netlist; the prefetch stopped behind a held head fails it (`faults`) | 22 |
 
 ## Hand-off views
 
@@ -238,7 +285,11 @@ the pad table against a copy with two scan inputs exchanged
 (`tests/cases/pinout_swapped.rst`), which must fail on those two pads, and
 runs `signoff run --early` on the placed database. It also sweeps the
 resets (`make reset-sweep`) and proves the surviving mutants equivalent
-(`make mutant-proofs`). Other targets:
+(`make mutant-proofs`), runs the project's own DRC deck of the kit's
+rule TM2.bR on its bad input (`make drc-rules-fault`), and last runs the
+command's `faults` check on both levels (`make ci-faults`), which plants
+each listed fault in a copy of the project and requires the check that it
+names to fail. Other targets:
 
 | Target | What it does |
 | --- | --- |
@@ -247,12 +298,14 @@ resets (`make reset-sweep`) and proves the surviving mutants equivalent
 | `make signoff` | `make gds`, then the full sign-off run, the shift power and IR run and the own scripts side by side (`SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`, `SIGNOFF_FLAGS=--release` applies the release bars), then the hand-off views |
 | `make handoff` | the hand-off views from the final database into `build/handoff`, with the pinout and timing model checks and the model check's bad input (`handoff-model-fault`) |
 | `make handoff-ir-pictures` | the two drop maps into `runs/` |
+| `make ring-picture` | the core ring's TopMetal2 sides at the middle of the south side of the core, from the final GDS, into `runs/ring_tm2_south.png` |
 | `make reset-sweep` | every reset at every cycle of each transfer between clocks, from random starts, then the bad inputs, which must fail |
 | `make reset-sweep-phases` | the same sweep at three further phase relations of cam_clk and spi_sclk to clk_core (about 21 min, not in CI) |
 | `make mutant-proofs` | formal equivalence of the surviving mutants, their assumptions, and the bad inputs, which must give a counterexample |
 | `make own-checks` | the project's own scripts on a database (`OWN_CHECK_DB=...`) |
 | `make check-floorplan` | the floorplan and scan check |
 | `make check-floorplan-fault` | the floorplan and scan check on a bad input, expected to fail its synchronizer item |
+| `make drc-rules-fault` | the own DRC deck of rule TM2.bR (`signoff/rules/topmetal2_wide_space.drc`) on a layout of TopMetal2 line pairs on both sides of each limit (`tests/cases/topmetal2_wide_space.py`): the bad gaps must be marked once each and the good ones not, and the judge must fail on a report with no marker |
 | `make bench` | the testbench on the RTL through the sign-off command |
 | `make model-check` | model self-test, test cases and sine table up to date |
 | `make cases` | regenerate the test cases for the current `FIR_TAPS` |
@@ -302,7 +355,7 @@ the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
 | `tests/cases/` | generated test cases (camera stream, reference, expected maps) |
 | `flow/` | synthesis settings, constraints by mode, the flow's own stages |
 | `scripts/` | the project's own checks |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits, and the own DRC deck (`rules/`) that the command runs |
 | `doc/` | specification, interface, data path arithmetic, design review |
 | `runs/` | run table and records |
 
